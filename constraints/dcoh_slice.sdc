@@ -1,0 +1,126 @@
+# The flow reads this file alone, at the functional period and with scan_en free. The
+# mode files set the period and the held test controls first.
+if {![info exists clk_period]} { set clk_period 1176 }
+if {![info exists held]} { set held {scan_mode 0} }
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# clk and ring_clk are asynchronous. Every crossing samples held data behind a toggle
+# synchronizer, so its data paths are bounded by one clk period and have no hold check.
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their arcs carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+
+# scan_mode is static and held by case analysis in every mode, the flow's included
+set_case_analysis [dict get $held scan_mode] [get_ports scan_mode]
+if {[dict exists $held scan_en]} {
+  # scan_en is held as well in the functional mode, where no chain shifts
+  set_case_analysis [dict get $held scan_en] [get_ports scan_en]
+}
+
+# Drive and load. The slice's timing views leave the drivers out, since the top level
+# times its own cells at the slice pins.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Every clk port is registered next to its pin and meets a spine register across a short
+# wire, so the outside part of each path is given 40% of the period. The spine launches
+# 30 ps late and captures 30 ps early, which is the hold budget at the inputs.
+set outside 470
+set inside_hold 30
+
+# request lanes and their credits
+set_input_delay {*}$core -max $outside [get_ports {hreq_valid hreq_data* dreq_valid dreq_data*}]
+set_input_delay {*}$core -min $inside_hold [get_ports {hreq_valid hreq_data* dreq_valid dreq_data*}]
+set_output_delay {*}$core -max $outside [get_ports {hreq_credit dreq_credit}]
+set_output_delay {*}$core -min 0 [get_ports {hreq_credit dreq_credit}]
+
+# flip commands, requests and completions
+set_input_delay {*}$core -max $outside [get_ports {flip_cmd_valid flip_cmd_data* flip_req_ready}]
+set_input_delay {*}$core -min $inside_hold [get_ports {flip_cmd_valid flip_cmd_data* flip_req_ready}]
+set_output_delay {*}$core -max $outside [get_ports {flip_req_valid flip_req_data* flip_done_valid flip_done_data*}]
+set_output_delay {*}$core -min 0 [get_ports {flip_req_valid flip_req_data* flip_done_valid flip_done_data*}]
+
+# back-invalidate snoops and responses
+set_input_delay {*}$core -max $outside [get_ports {birsp_valid birsp_data* bisnp_ready}]
+set_input_delay {*}$core -min $inside_hold [get_ports {birsp_valid birsp_data* bisnp_ready}]
+set_output_delay {*}$core -max $outside [get_ports {bisnp_valid bisnp_data*}]
+set_output_delay {*}$core -min 0 [get_ports {bisnp_valid bisnp_data*}]
+
+# ordered requests and responses
+set_input_delay {*}$core -max $outside [get_ports {ord_ready rsp_ready}]
+set_input_delay {*}$core -min $inside_hold [get_ports {ord_ready rsp_ready}]
+set_output_delay {*}$core -max $outside [get_ports {ord_valid ord_data* rsp_valid rsp_data* fatal}]
+set_output_delay {*}$core -min 0 [get_ports {ord_valid ord_data* rsp_valid rsp_data* fatal}]
+
+# The slice number is tied at the top level, so its outside part is a tie cell alone.
+set_input_delay {*}$core -max 100 [get_ports slice_id*]
+set_input_delay {*}$core -min 0 [get_ports slice_id*]
+
+# scan enable
+set_input_delay {*}$core -max $outside [get_ports scan_en]
+set_input_delay {*}$core -min $inside_hold [get_ports scan_en]
+
+# Chains leave a level through a lockup latch that opens on the falling edge, so scan data
+# has half a period between levels and the outside part gets 40% of that half.
+set scan_outside [expr {0.4 * $clk_period / 2}]
+set_input_delay {*}$core -clock_fall -max $scan_outside [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -clock_fall -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay {*}$core -max $scan_outside [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+# register ring
+set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# the ring_clk chain, with the same half-period rule
+set_input_delay {*}$ring -clock_fall -max 2000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -clock_fall -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 2000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
+
+# rst_n and ring_rst_n are asynchronous. Each is bounded by one period of its own clock
+# and has no hold check.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# While scan_mode is 0, the resets reach the logic only through the synchronizers, whose
+# clear the timer does not trace. Their other paths run through the synchronizers' scan
+# bypass, which scan_mode then holds off, so they are false in that case.
+if {[dict exists $held scan_mode] && [dict get $held scan_mode] == 0} {
+  set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_registers -data_pins]
+  set_false_path -from [get_ports {rst_n ring_rst_n}] -to [get_pins */ENA]
+  set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]
+}
+
+# The flow leaves scan_en free to repair hold on the shift paths. It changes only
+# between shift cycles of 10 ns, so at the functional period it has no setup check.
+if {![dict exists $held scan_en] && $clk_period < 10000} {
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -1,0 +1,461 @@
+Physical design
+===============
+
+The engine is laid out in two levels. The slice ``dcoh_slice`` is hardened
+once and placed eight times, four above and four below a horizontal spine
+that holds the top level's own logic. Each slice turns its pin edge towards
+the spine, so that every slice-to-spine path is a register beside a slice
+pin, a short wire across the spine's edge and a register in the spine.
+
+Both levels are built by the same stages of OpenROAD-flow-scripts, with the
+hooks and settings in ``flow/`` and the constraints in ``constraints/``.
+Which tool runs each stage is listed in ``tools/README.rst``.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice outline is set from its synthesized size at a utilization of 54%,
+where utilization is the area of standard cells, taps and macros over the
+core area. The standard-cell area grows after synthesis by the scan flops,
+by the buffers of placement and by the clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+     - basis
+   * - SRAMs
+     - 6,320
+     - four ``fakeram_256x128`` of 16.72 x 84.0 um and one
+       ``fakeram_256x64`` of 16.72 x 42.0 um
+   * - standard cells after synthesis
+     - 4,980
+     - 30,423 cells, of which 9,993 are flip-flops, with ``TRACKER_ENTRIES``
+       at 24
+   * - scan flops
+     - 730
+     - ``SDFHx1`` has 0.3645 um2 against 0.2916 um2 of ``DFFHQNx1``
+   * - placement buffers
+     - 370
+     - as measured at global placement
+   * - clock tree, hold and repair
+     - 490
+     - about 8% of the placed cell area
+   * - core at 54%
+     - 23,860
+     - 12,890 um2 of cells and macros over 0.54
+
+The core is therefore 154.44 x 154.44 um (2,860 sites by 572 rows), inset
+by 1.08 um in the die. The die is 156.6 x 156.624 um. Its width is 0.024 um
+more than a multiple of the M5 pitch of 0.048 um, and its height is a
+multiple of it. The top level places the slice in R0 and in R180, and only
+with these sizes do the slice's M5 and M4 pins fall on the top level's
+tracks in both orientations. The outline is set again whenever the cell
+count changes by more than a few percent.
+
+SRAMs
+~~~~~
+
+The four filter SRAMs stand flush with the top edge of the core in two
+facing pairs. All SRAM pins are on the left edge of the macro (M4), so the
+left SRAM of each pair is mirrored (MY) and both pin edges face a shared
+channel of 20 um. Read data flows down through each channel to the ECC and
+compare logic below the pair. The bias SRAM stands at the right edge of the
+core, 10.8 um above its lower edge, unmirrored so that its pins face the
+logic. Rows are cut 2 um around every SRAM, which keeps cells out of the
+halo, and the rows left in each channel are long enough for taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower-left corner (um)
+   * - ``u_filter_sram0.u_macro``
+     - MY
+     - 1.08, 71.52
+   * - ``u_filter_sram1.u_macro``
+     - R0
+     - 37.80, 71.52
+   * - ``u_filter_sram2.u_macro``
+     - MY
+     - 102.08, 71.52
+   * - ``u_filter_sram3.u_macro``
+     - R0
+     - 138.80, 71.52
+   * - ``u_bias_sram.u_macro``
+     - R0
+     - 138.80, 11.90
+
+The macro script finds the SRAMs by their masters and orders them by
+instance name.
+
+Pins
+~~~~
+
+All signal pins but the ring's are on the pin edge, which is the lower edge
+in R0. They are ordered by interface so that each one faces the spine logic
+that serves it, with ``clk`` at the centre of the edge and the other clocks
+and resets beside it. Every pin is on M5, 0.144 um (three tracks) from its
+neighbours. A slice in R180 mirrors its pins, and the M3 and M5 track grids
+are offset by 3 nm, so no slice position puts both the M3 and the M5 pins
+on the top level's tracks in R0 and in R180 alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, in order from the left in R0
+     - layer
+   * - lower, left of ``clk``
+     - ``hreq_*``, ``dreq_*``, ``flip_cmd_*``, ``flip_req_*``,
+       ``flip_done_*``, ``slice_id``, ``rst_n``, ``ring_rst_n``,
+       ``ring_clk``
+     - M5
+   * - lower, right of ``clk``
+     - ``scan_*``, ``birsp_*``, ``bisnp_*``, ``rsp_*``, ``ord_*``,
+       ``fatal``
+     - M5
+   * - left
+     - ``ring_in[15:0]``, from 4.0 um above the pin edge, 0.192 um apart
+     - M4
+   * - right
+     - ``ring_out[15:0]``, at the same heights as ``ring_in``
+     - M4
+
+The 567 pins of the lower edge span 82.5 um around its centre. Since
+``ring_in`` and ``ring_out`` are at the same height, a row of slices chains
+its ring straight across the channels, and the hop from slice 3 to slice 7
+runs along the right end of the spine.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every slice port is registered next to its pin and meets a spine register
+across the spine's edge, so the part of each path outside the slice is
+short. It is given 40% of the period, which leaves the slice 60% for its
+own register and wire. The spine's registers that launch slice inputs are
+clocked 30 ps late and those that capture slice outputs 30 ps early, so an
+input cannot change until 30 ps after the mean clock arrival, and the
+slice's outputs have no hold requirement of their own at that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, min / max (ps)
+     - output delay, min / max (ps)
+   * - ``hreq_*``, ``dreq_*``, ``flip_cmd_*``, ``birsp_*``, readies,
+       credits, valids and data, ``fatal``, ``scan_en``
+     - ``clk``
+     - 30 / 470
+     - 0 / 470
+   * - ``slice_id``
+     - ``clk``
+     - 0 / 100
+     -
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``, falling edge for inputs
+     - 0 / 0.2 of the period
+     - 0 / 0.2 of the period
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 0 / 4,000
+     - 0 / 4,000
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``, falling edge for inputs
+     - 0 / 2,000
+     - 0 / 2,000
+
+All delays count from the mean clock arrival at the slice's registers.
+``slice_id`` is tied at the top level, so its outside part is a tie cell
+alone. A chain leaves a level through a lockup latch that opens on the
+falling edge, so scan data has half a period between two levels and the
+outside part gets 40% of that half. The ring gets 40% of its own period.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one
+period of its own clock and has no hold check. While ``scan_mode`` is 0
+they reach the logic only through the reset synchronizers, whose clear the
+timer does not trace, so their paths to register data pins and outputs
+through the synchronizers' scan bypass are false in that case. The slice's
+Liberty views, one for each of the slow, fast and typical corners and each
+written in a session with that corner alone, leave out the port drivers,
+which the top level times itself.
+
+Power grid
+~~~~~~~~~~
+
+The slice has M1 and M2 rails along the rows and upright M5 straps, each
+0.12 um wide, VDD and VSS 0.192 um apart and repeated every 5.4 um. The
+straps run over the SRAMs and join their M4 supply pins there. The straps
+are the slice's supply pins, and nothing of the slice lies above M5. The
+slice's share of the static drop is 1.0%, and its analysis is fed where the
+top level's M6 straps cross the M5 straps.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The slices stand in four columns and two rows. The column pitch must be a
+multiple of 0.432 um, the least step that is a whole number of both sites
+(0.054 um) and M5 tracks, and the first column must start on such a point,
+so that each slice keeps its pins on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - basis
+   * - left margin
+     - 8.21
+     - about 8 um for the clock trunk and the left-edge port buffers
+   * - column pitch
+     - 168.48
+     - 390 steps of 0.432 um, the most that keeps channels at 12 um or less
+   * - channel
+     - 11.88
+     - column pitch less the slice width
+   * - right margin
+     - 8.15
+     - to the die edge, with the core's edge on a site
+   * - die width
+     - 678.40
+     - margins, four slices and three channels
+   * - spine
+     - 41.02
+     - about 40 um, with the top row's lower edge on a row line that is a
+       multiple of 0.048 um
+   * - die height
+     - 356.67
+     - 1.08 um insets, two slice rows and the spine, up to a row line
+
+Slice ``i`` stands in column ``i mod 4``. Slices 0 to 3 form the top row in
+R0 with their pin edge down, and slices 4 to 7 the bottom row in R180 with
+their pin edge up. Rows are cut 2 um around each slice.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - ``clk``
+     - left
+     - M6
+     - 1.5 um above the lower-left corner
+   * - ``host_*``, ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_*``,
+       ``scan_*``
+     - left
+     - M6
+     - one row centred on the spine, 0.128 um apart
+   * - ``dev_*``
+     - top
+     - M7
+     - centred on the channel between columns 1 and 2
+   * - ``mem0_*``
+     - bottom
+     - M7
+     - centred on the channel between columns 0 and 1
+   * - ``mem1_*``
+     - bottom
+     - M7
+     - centred on the channel between columns 2 and 3
+
+Constraints
+~~~~~~~~~~~
+
+The budgets of the engine's ports are the specification's and count from
+the mean clock arrival at the port registers. The ring, scan and reset
+ports follow the same rules as in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, min / max (ps)
+   * - ``host_*``, ``scan_en``
+     - ``clk``
+     - 0 / 470
+   * - ``dev_*``
+     - ``clk``
+     - 0 / 640
+   * - ``mem0_*``, ``mem1_*``
+     - ``clk``
+     - 0 / 530
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 0 / 4,000
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``, falling edge for inputs
+     - 0 / 0.2 of the period
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``, falling edge for inputs
+     - 0 / 2,000
+
+The same delays hold in the shift mode. Two exceptions belong to the top
+level alone. The chains run through the slices in the order of their
+numbers, so the hops from slice 3 to slice 4 and from slice 7 to
+``scan_out`` cross the die, and at the functional period they keep their
+hold checks and have no setup check. A slice's Liberty view counts the scan
+bypass of its reset synchronizers into the setup time of its ``rst_n`` pin,
+and the slices stand up to 700 um from the port, so the slices' reset pins
+are bounded by two periods.
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The top level has M1 and M2 rails, M5 straps in the spine, channels and
+margins, and straps on M6 to M9, with its supply pins on M9. M6 joins the
+slices' M5 straps. VDD and VSS each have an M6 strap every 9.72 um, and
+VSS lies halfway between two VDD straps. The first strap is placed so that
+the pattern is symmetric about the line halfway between the two slice rows.
+A slice in R0 and one in R180 then see their M6 straps at the same places
+of their own outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M5
+     - 0.12
+     - 5.4
+     - spine, channels, margins
+   * - M6
+     - 0.288
+     - 9.72
+     - everywhere, over the slices too
+   * - M7
+     - 0.544
+     - 10.8
+     - everywhere
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - everywhere
+
+The V6 and V8 arrays use wider cut pitches than the defaults, which break
+the via spacing rules. Slices route signals on M1 to M5, the top level up
+to M7, and nets that cross a slice run on M6 and M7 above it. M8 and M9
+carry power only.
+
+Clocking
+--------
+
+``clk`` enters at the lower-left corner. A buffered trunk runs up the left
+margin on M7 and along the spine on M6 to the root of an H-tree at the
+centre of the spine. The H-tree has eight slice taps, one at each slice's
+``clk`` pin in the middle of its pin edge, where the slice meets the
+spine, and four spine taps at the column centres, all at the same depth
+and wire length. The spine's own tree below its taps is built to the
+slice's insertion delay, and the useful skew of the slice boundary is set
+by moving the spine's boundary registers to earlier or later leaves.
+``ring_clk`` gets its own tree to the eight slices and the ring controller.
+
+The trees are not built yet. Placement is timed with ideal clocks, so
+every figure below leaves out skew and insertion delay.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQN`` flop is replaced by the ``SDFH`` flop
+of the same size and threshold voltage, which also has only QN, so a chain
+inverts at every flop. Clock gates that synthesis inferred get ``scan_en``
+as their test enable, like the gates of the RTL. The flops of the reset
+synchronizers have an asynchronous clear and no scan twin, so they stay out
+of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flops outside the chains
+   * - ``dcoh_slice``
+     - ``stage[1:0]`` of ``u_reset``, ``u_port_reset`` and
+       ``u_regs.u_ring_reset``
+   * - ``dcoh``
+     - ``stage[1:0]`` of ``u_reset_sync``, ``u_ring_reset_sync``,
+       ``u_host_reset_sync``, ``u_dev_reset_sync`` and ``u_mem_reset_sync``
+
+After the first global placement the chains are stitched by place. Each
+level has eight chains in ``clk`` and one in ``ring_clk``, of about 1,236
+and 98 flops in a slice and 1,062 and 76 flops in the spine. In a slice,
+chain ``i`` takes the ``i``-th of eight upright stripes, so that it starts
+and ends near the pin edge. At the top level, chain ``i`` takes every
+eighth flop along the spine, out along its upper half and back along its
+lower half, and goes on into ``u_slice0`` and through the same chain of
+every slice in the order of the RTL. Each chain leaves its level through a
+``DLLx1`` lockup latch on the chain's clock. No chain ends on the first
+stage of a synchronizer.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed level and its settings to the
+targets of this document. It checks the top routing layer and the layers of
+all pins, utilization, the halos of rows around macros, the edges and
+layers of pins, the SRAM pairs and the bias SRAM, the slice rows,
+orientations, channels and margin, the M6 straps over the slices, and that
+every chain runs from ``scan_in`` to ``scan_out`` in one clock and holds
+every scan flop. ``make check-floorplan`` runs it on the placed slice, and
+also on a copy with a pin on the wrong edge, an unmirrored SRAM, a broken
+chain and the wrong top layer (``tests/cases/floorplan_bad``), where it must
+report exactly those faults.
+
+Results at placement
+--------------------
+
+Both levels were taken through global placement with the chains stitched
+and timed at the slow corner, with 5% derates, a 10% derate on the SRAMs,
+35 ps of setup uncertainty and ideal clocks. Hold is the worst of both
+corners before any hold repair. The SRAM arcs come from a typical view
+alone, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells
+     - cell area (um2)
+     - utilization
+     - worst setup slack (ps)
+     - TNS (ps)
+     - worst hold slack (ps)
+   * - ``dcoh_slice``
+     - 33,604 and 3,265 taps
+     - 6,065
+     - 52.3%
+     - 39.8
+     - 0
+     - -4.5
+   * - ``dcoh``, spine only
+     - 25,864 and 13,905 taps
+     - 4,354
+     -
+     - 49.7
+     - 0
+     - 9.7
+
+The slice's closest paths run from the registered SRAM data through the
+ECC correction into ``u_lookup.u_decoded_s4`` (39.8 ps) and from
+``u_lookup.g_stage[5].u_info`` through a carry chain into the write buffer
+(46.8 ps). The spine's closest path runs inside ``u_flip_seq`` (49.7 ps).
+In other placements of the spine, the paths from ``fatal_q`` to the valids
+and readies at three edges of the die (27.2 ps) and from the reset
+synchronizer's output to ``idle_q`` came closest. The clock trees, their
+skew and the OCV on them will take from these margins.

@@ -1,0 +1,140 @@
+export FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+FLOW_BUILD := build/flow
+SLICE := $(FLOW_BUILD)/slice
+SLICE_RESULTS := $(SLICE)/orfs/results/asap7/dcoh_slice/base
+TOP := $(FLOW_BUILD)/top
+TOP_RESULTS := $(TOP)/orfs/results/asap7/dcoh/base
+RTL_FILES := rtl/dcoh_pkg.sv $(filter-out rtl/dcoh_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: synth-slice place-slice synth-top place-top check-floorplan check-floorplan-top equiv-slice FORCE
+FORCE:
+
+# A checksum file is rewritten only when the content of its inputs changes, so a stage
+# reruns on new content and never on a new date alone.
+define checksum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# save a stage's database as DEF, and its netlist if named: $(call save_stage,RESULTS,STAGE,DEF_DIR[,NETLIST])
+define save_stage
+	mkdir -p $(3)
+	STAGE_DB=$(1)/$(2).odb STAGE_DEF=$(3)/$(2).def $(if $(4),STAGE_NETLIST=$(4)) \
+	  $(call layout_script,flow/save_stage.tcl,$(3)/$(2).log)
+endef
+
+# slice synthesis
+synth-slice: $(SLICE)/synth/dcoh_slice.v
+
+$(SLICE)/synth.sum: $(RTL_FILES) constraints/dcoh_slice.sdc tools/synth.tcl FORCE
+	$(checksum)
+
+$(SLICE)/synth/dcoh_slice.v: $(SLICE)/synth.sum
+	rm -rf $(SLICE)/synth
+	$(call synthesize,dcoh_slice,$(SLICE)/synth,constraints/dcoh_slice.sdc,$(RTL_FILES))
+
+# slice floorplan: outline, pins, SRAMs, taps, grid and the scan flops
+SLICE_FLOORPLAN_INPUTS := $(SLICE)/synth/dcoh_slice.v constraints/dcoh_slice.sdc flow/slice/config.mk \
+	flow/slice/pins.tcl flow/slice/macros.tcl flow/taps.tcl flow/slice/grid.tcl flow/scan_swap.tcl
+
+$(SLICE)/floorplan.sum: $(SLICE_FLOORPLAN_INPUTS) FORCE
+	$(checksum)
+
+$(SLICE)/def/2_floorplan.def: $(SLICE)/floorplan.sum
+	rm -f $(SLICE_RESULTS)/1_* $(SLICE_RESULTS)/2_* $(SLICE)/def/2_*
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth/dcoh_slice.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/dcoh_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,do-1_synth do-floorplan)
+	$(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(call save_stage,$(SLICE_RESULTS),$(stage),$(SLICE)/def)$(newline))
+
+# slice placement through global placement, with the chains stitched
+$(SLICE)/place.sum: $(SLICE)/def/2_floorplan.def flow/slice/config.mk flow/scan_stitch.tcl FORCE
+	$(checksum)
+
+$(SLICE)/def/3_3_place_gp.def: $(SLICE)/place.sum
+	rm -f $(SLICE_RESULTS)/3_*
+	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call save_stage,$(SLICE_RESULTS),3_3_place_gp,$(SLICE)/def,$(SLICE)/def/3_3_place_gp.v)
+
+place-slice: $(SLICE)/def/3_3_place_gp.def $(SLICE)/timing.rpt
+
+# placed timing at both corners, with scan flops, clock gates, derates and uncertainty
+$(SLICE)/timing.rpt: $(SLICE)/def/3_3_place_gp.def flow/report_placed.tcl
+	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_3_timing)
+	cp $(SLICE)/orfs/reports/asap7/dcoh_slice/base/3_3_timing.rpt $@
+
+# The slice's abstract for the top level: a LEF of the placed slice and a Liberty view
+# for each corner, each corner in a session of its own.
+SLICE_VIEWS := $(SLICE)/views/dcoh_slice.lef $(addprefix $(SLICE)/views/dcoh_slice_,slow.lib fast.lib typical.lib)
+
+$(SLICE)/views.sum: $(SLICE)/def/3_3_place_gp.def constraints/dcoh_slice_views.sdc constraints/dcoh_slice.sdc flow/slice/views.tcl FORCE
+	$(checksum)
+
+$(SLICE_VIEWS) &: $(SLICE)/views.sum
+	mkdir -p $(SLICE)/views
+	$(foreach corner,slow fast typical,$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run CORNERS=$(corner) VIEW_STAGE=3_3_place_gp \
+	  VIEWS_DIR=$(abspath $(SLICE)/views) RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$(corner))$(newline))
+
+# top synthesis, with the slice as a black box
+synth-top: $(TOP)/synth/dcoh.v
+
+$(TOP)/synth.sum: $(RTL_FILES) constraints/dcoh.sdc tools/synth.tcl FORCE
+	$(checksum)
+
+$(TOP)/synth/dcoh.v: $(TOP)/synth.sum
+	rm -rf $(TOP)/synth
+	$(call synthesize,dcoh,$(TOP)/synth,constraints/dcoh.sdc,-blackbox dcoh_slice $(RTL_FILES))
+
+# top floorplan and placement of the spine, with the eight slices as macros
+TOP_INPUTS := $(TOP)/synth/dcoh.v constraints/dcoh.sdc $(SLICE_VIEWS) flow/top/config.mk flow/top/columns.tcl \
+	flow/top/pins.tcl flow/top/macros.tcl flow/taps.tcl flow/top/grid.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+
+$(TOP)/place.sum: $(TOP_INPUTS) FORCE
+	$(checksum)
+
+$(TOP)/def/3_3_place_gp.def: $(TOP)/place.sum
+	rm -rf $(TOP)/orfs $(TOP)/def
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth/dcoh.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/dcoh.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call layout,flow/top/config.mk,$(TOP)/orfs,do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(call save_stage,$(TOP_RESULTS),$(stage),$(TOP)/def)$(newline))
+	$(call save_stage,$(TOP_RESULTS),3_3_place_gp,$(TOP)/def,$(TOP)/def/3_3_place_gp.v)
+
+place-top: $(TOP)/def/3_3_place_gp.def $(TOP)/timing.rpt
+
+$(TOP)/timing.rpt: $(TOP)/def/3_3_place_gp.def flow/report_placed.tcl
+	$(call layout,flow/top/config.mk,$(TOP)/orfs,run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_3_timing)
+	cp $(TOP)/orfs/reports/asap7/dcoh/base/3_3_timing.rpt $@
+
+# The placed slice and its settings against the floorplan and scan targets. The check must
+# also fail on the bad case, a copy of the placed slice with known faults, exactly as listed.
+check-floorplan: $(SLICE)/def/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --level slice --def $< --config flow/slice/config.mk
+	sed -f tests/cases/floorplan_bad/bad.sed $< > $(SLICE)/floorplan_bad.def
+	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/floorplan_bad.def \
+	  --config tests/cases/floorplan_bad/config.mk > $(SLICE)/floorplan_bad.txt || test $$? -eq 1
+	sed -n 's/^FAIL \([^ ]*\): .*/\1/p' $(SLICE)/floorplan_bad.txt | diff - tests/cases/floorplan_bad/expected.txt
+	@echo "the bad case fails as expected"
+
+# the placed top level against its own targets
+check-floorplan-top: $(TOP)/def/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --level top --def $< --config flow/top/config.mk --lef $(SLICE)/views/dcoh_slice.lef
+
+# the last netlist of the CI flow against the RTL
+equiv-slice: $(SLICE)/def/3_3_place_gp.def
+	$(call equivalence,$(SLICE),dcoh_slice,$(SLICE)/def/3_3_place_gp.v,$(RTL_FILES))
+
+define newline
+
+
+endef
+
+# the placed slice fails on an unconstrained endpoint, a misplaced macro or a supply pin off its net
+check-placed-slice: $(SLICE)/def/3_3_place_gp.def flow/check_placed.tcl
+	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed) > $(SLICE)/check_placed.log 2>&1 || (tail -20 $(SLICE)/check_placed.log; exit 1)
+	grep -E "macros checked|unconnected supply|placed-design faults" $(SLICE)/check_placed.log
