@@ -33,8 +33,10 @@ scan-shift-bad-fails:
 function-top:
 	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function-top
 
+# protocol models, outside CI; the model checker is the Debian package rumur
 model:
-	model/murphi/run.sh
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	model/murphi/run.sh build/murphi
 
 include flow.mk
 include tools/xcheck.mk

@@ -265,7 +265,14 @@ Host requests
      - the same
 
 A ``DirtyEvict`` that misses the filter is one whose data has already gone
-to memory with a ``BIRspM``, so it writes nothing.
+to memory with a ``BIRspM``, so it writes nothing. A host that has dropped a
+clean line without a ``CleanEvict`` may ask for it again, and gets the
+usual answer.
+
+The host must accept a BISnp without waiting for any of its own requests or
+responses, and must answer a BISnp for a line that it is evicting without
+waiting for the ``EvictDone``. The engine never holds a host response back
+behind a BISnp.
 
 Device requests
 ---------------
@@ -285,8 +292,10 @@ asks the flip sequencer in the spine for a flip; the sequencer starts it in
 all slices at once, collects a done from each slice, and then ends it in all
 slices at once.
 
-* At most 8 flips are in flight, and at most one in each bias set. Requests
-  for the same page and direction are merged. The sequencer starts flips
+* At most 8 flips are in flight, and at most one in each bias set. A
+  request for the same page and direction as a flip that has not started
+  yet is merged with it. A flip whose target state already holds when it
+  starts is still started and ended, and changes nothing. The sequencer starts flips
   in the order in which it received them, except that a flip waits while
   another one of its bias set is in flight.
 * Flip to host bias: a slice that finds the page already in host bias, or
@@ -416,7 +425,9 @@ and a data flit. A flit with bit 15 at 0 outside a packet is idle.
    * - 8:0
      - register address
 
-A node that matches a write stores the data flit. A node that matches a read
+The last node is slice 4, whose register drives ``ring_out``, so a packet
+takes 9 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A node that
+matches a write stores the data flit. A node that matches a read
 replaces the data flit with the register's value and changes the header's
 operation to 3. Any other packet passes unchanged. Each node adds one
 ``ring_clk`` cycle.
