@@ -5,6 +5,7 @@ set report $::env(REPORTS_DIR)/3_3_timing.rpt
 
 report_wns -digits 1 > $report
 report_tns -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 
 # endpoints within 5% of the period, by the unit that holds them, with the worst path of each
