@@ -517,7 +517,7 @@ spine. No combinational path crosses its boundary.
      - content
    * - ``hreq_``, ``dreq_``
      - in
-     - valid and credit (4 credits each, returned after the SRAM sweep)
+     - valid and credit (8 credits each, returned after the SRAM sweep)
      - request as received
    * - ``flip_cmd_``
      - in

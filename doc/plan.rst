@@ -299,7 +299,9 @@ back to the tracker as a ready entry and replays.
 A request whose line has a tracker entry or an owed BISnp, or whose page
 has a flip in flight, is allocated as a follower. A follower waits on the
 youngest entry of its line, so the followers of a line form a chain in
-arrival order. A follower is woken when what it waits for is released (the
+arrival order. A request whose page has a flip start still queued in the
+slice waits as for a flip in flight, because another slice may already have
+applied that start. A follower is woken when what it waits for is released (the
 entry ahead retires, the BIRsp returns, or the flip starts or ends), and
 replays from S1. At most one entry of a line is ready at a time, so ready
 entries are replayed round robin. A release in the same cycle as the
@@ -466,16 +468,16 @@ The lanes, queues and pipeline are sized as follows.
      - size
      - derivation
    * - lane queue (``LANE_DEPTH``)
-     - 4 entries
+     - 8 entries
      - A credit can be used again six cycles after its request left the
        ingress (lane register, slice input register, lane queue, the
        slice's credit register as S1 takes the request, the spine's
        return register and its credit counter). A lane therefore
-       carries at most ``LANE_DEPTH`` / 6 requests per cycle, 0.67
-       with four entries against 0.33 with two, so that a burst to
-       one slice holds its ingress back less.
+       carries at most ``LANE_DEPTH`` / 6 requests per cycle. With four
+       entries, bursts to one slice held the workload at 1.998 requests
+       per cycle; eight reach 2.000.
    * - order FIFO
-     - 8 entries
+     - 16 entries
      - one for every request the two lane queues can hold
    * - back-invalidate queue (``BIQ_DEPTH``)
      - 16 entries
