@@ -80,11 +80,14 @@
       "+test=backinv",
       "+test=latency",
       "+test=review",
+      "+test=review +part=2",
       "+test=directed",
+      "+test=models",
       "+test=ecc",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
