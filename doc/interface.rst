@@ -239,6 +239,13 @@ A set that is full evicts a victim way for a new line. The victim is
 chosen by pseudo-LRU among the valid ways; an invalid way is always used
 first. The evicted line gets a BISnp. A page insertion into a full bias set
 evicts the way that the set's replacement bit names, through a bias flip.
+The replacement bit names the way that was not written most recently, and
+a free way is taken lowest first.
+
+The lines that one slice can hold in one filter set come from 8 bias sets
+of 2 pages, one line per page, so a filter set overflows only while a page
+insertion is replacing a victim page whose lines are still being
+back-invalidated.
 
 Host requests
 -------------
@@ -336,14 +343,18 @@ in the same cycle on both ports count the host request as the earlier.
    * - BISnp and host response for the same line
      - a BISnp is not sent while a host response that was produced earlier
        by the same slice has not transferred on ``host_rsp``; the host
-       counts as holding a line from the transfer of its grant
+       counts as holding a line from the transfer of its grant, and the
+       BISnp transfers at a later edge than the grant. The line's data
+       reaches the host through the data path with its ``MemRdHost``
    * - two slices asking for flips of one bias set
      - applied one after the other in the order received
    * - ordered requests of one memory port from different slices
      - the order between slices is free; within a slice it is the order of
        issue
    * - BIRsp with a tag that is not owed
-     - accepted and dropped; counted in the spine register ``STRAY``
+     - accepted and dropped; ``STRAY`` counts one for each
+   * - a request with an unknown opcode and a request to the same line
+     - the order of the ``Error`` answer and the other request is free
 
 Throughput and latency
 ----------------------
@@ -376,8 +387,9 @@ after two edges of its own clock.
   From the falling edge on, every ready and valid of the data ports is 0, so
   no transfer happens. All state of the ``clk`` domain is cleared, the
   filter and bias table included. After release each slice writes every
-  SRAM row empty, which takes 260 cycles, and the request ports stay not
-  ready until every slice has finished. BISnps that were owed are
+  SRAM row empty, and the request ports stay not ready until every slice has
+  finished: they become ready between 256 and 300 cycles after the release,
+  and ``STATUS.ready`` reads 0 until then. BISnps that were owed are
   forgotten: the host link must be reset with the engine, and a BIRsp
   that arrives afterwards with an unknown tag is dropped and counted.
   Register values set over the ring are kept on the ring side and loaded
@@ -386,8 +398,8 @@ after two edges of its own clock.
 ``ring_rst_n`` alone
   The ring registers return to their defaults, a ring packet in flight is
   lost, and ``ring_out`` is 0 while the reset is asserted. The ``clk``
-  domain goes on working and loads the default register values once the
-  reset ends. The data ports are not affected.
+  domain goes on working and holds the default register values within 8
+  ``ring_clk`` cycles of the release. The data ports are not affected.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -429,7 +441,9 @@ The last node is slice 4, whose register drives ``ring_out``, so a packet
 takes 9 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A node that
 matches a write stores the data flit. A node that matches a read
 replaces the data flit with the register's value and changes the header's
-operation to 3. Any other packet passes unchanged. Each node adds one
+operation to 3. A write to a read-only register is ignored. Any other
+packet, including one for nodes 9 to 15 or one already answered, passes
+unchanged. Each node adds one
 ``ring_clk`` cycle.
 
 .. list-table:: Spine registers (node 0)
@@ -500,7 +514,8 @@ operation to 3. Any other packet passes unchanged. Each node adds one
 
 Values from the ``clk`` domain reach the ring registers within 8
 ``ring_clk`` cycles, and written values reach the ``clk`` domain within 8
-``clk`` cycles of the end of the data flit.
+``clk`` cycles of the ``ring_clk`` edge at which the addressed node passes
+the data flit on.
 
 Slice channels
 --------------
