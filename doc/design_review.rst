@@ -21,7 +21,7 @@ part of Design specification and Interface specification.
      - high
      - Flip commands and completions have their own channels, never
        back-pressured, and take no tracker entry.
-     - ``+test=review``, pipeline model
+     - ``+test=review``, ``+test=models``, pipeline model
    * - R2
      - A device request to a line just evicted from the filter found no
        entry and reached memory before the BISnp for that line was
@@ -79,8 +79,10 @@ part of Design specification and Interface specification.
      - medium
      - Partly fixed. The depth is still set nearest the total, but never
        below the workload's peak occupancy with a margin and never beyond
-       the depth at which S1 meets timing. It is 24.
-     - ``+test=workload`` (``tracker_peak``), run record Trial synthesis
+       the depth at which S1 meets timing. It is 24, with a sustained peak
+       of 15 and S1 met at 24, 32 and 48 entries.
+     - ``+test=workload`` (``tracker_peak``), run records Tracker depth and
+       Testbench on the RTL
    * - R10
      - Slice-to-spine paths had less hold margin at FF than port registers
        may sit from their mean clock arrival.
