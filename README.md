@@ -25,9 +25,10 @@ estimate.
 |---|---|---|---|
 | main clock, slow corner, setup | 1.176 ns | slice +38.4 ps, spine +57.0 ps worst slack at global placement, ideal clocks | `runs/index.rst`, placement of commit 4b9c133 |
 | hold at the fast corner | met | slice -4.5 ps, spine +17.5 ps at placement, no hold repair yet | same |
-| throughput | at least 2.0 requests per cycle | see `runs/bench.rst` | testbench `+test=workload` |
-| back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | see `runs/bench.rst` | `+test=backinv` |
-| host request to ordered request | at most 12 cycles | see `runs/bench.rst` | `+test=latency` |
+| throughput | at least 2.0 requests per cycle | 2.000 | testbench `+test=workload`, `runs/bench.rst`, commit 857dc93 |
+| back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | `+test=backinv`, same |
+| host request to ordered request | at most 12 cycles | 12 | `+test=latency`, same |
+| tracker depth (24 entries) | above the workload's peak with a margin | peak 15 | `+test=workload`, same |
 | slice utilization | 54% | 53.8% at placement | `make check-floorplan` |
 | channels between slices | at most 12 um | 11.88 um | `doc/physical.rst` |
 | SLVT share | at most 35% of cells | 1.0% | `make count-cells` |
