@@ -71,5 +71,11 @@ decided something are beside this file.
      -
      - Testbench on the RTL
 
+The CI target ``make ci`` ran from a clean clone of commit b269fb0 with an
+empty ``build/`` and an empty ``HOME`` in 26 minutes on 15 cores: 16 steps
+passed and none failed. The slice's function run ended SIGNOFF OPEN on its
+listed mutant survivors, the top's function run passed bench and mutants,
+and both early runs passed lock, sdc, constrained and exceptions.
+
 Nothing has been routed yet, so no clock tree, overflow, DRC or extracted
 timing figure exists.
