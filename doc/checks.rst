@@ -1,12 +1,14 @@
 Project checks
 ==============
 
-Three short checks cover what the sign-off command does not measure: a
-four-state simulation after reset, a scan shift through every chain of the
-slice, and the cell and macro count of the engine. Each is a make target
-with a bad input on which it must fail. A check whose netlist, tool or
-input line cannot be read fails. The commands of the simulator are in
-``tools/``.
+Short checks cover what the sign-off command does not measure: a four-state
+simulation after reset, a scan shift through every chain of the slice and of
+the whole engine, and the targets of the specification that the command does
+not judge. Each check is a make target and prints its figures on lines that
+begin with the target's name. It exits with 1 when a target is missed and
+with 2 when an input cannot be read, so a missing file, an unparsed line or a
+missing report section fails the check. Every check also fails on a bad input
+kept under ``tests/cases/``. The commands of the simulator are in ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -15,26 +17,92 @@ input line cannot be read fails. The commands of the simulator are in
      - runs
      - input
      - passes when
-   * - ``make xcheck``
+   * - ``xcheck``
      - the testbench ``tests/xcheck/dcoh_xcheck_tb.sv`` in four states, once on
        the RTL and once with the synthesized slice in all eight places
      - the RTL, the SRAM models in ``tb/models/``, the synthesized slice
        and the kit's cell models
      - no control output is X or Z in any sample, and the first requests
        complete
-   * - ``make scan-shift``
+   * - ``scan-shift``
      - ``scripts/scan_shift.py`` on the placed slice, then the testbench
        ``tests/scan/scan_shift_tb.sv`` in four states
      - the slice after global placement, with the chains stitched
      - every chain is complete and shifts 200 bits to ``scan_out``
-   * - ``make count-cells``
+   * - ``scan-shift-top``
+     - ``scripts/scan_shift.py`` with ``--slice-netlist``, then the
+       testbench ``tests/scan/dcoh_scan_shift_tb.sv`` in four states
+     - the stitched top netlist with the stitched slice netlist in all eight
+       instances (``SCAN_TOP_NETLIST``, ``SCAN_SLICE_NETLIST``, by default
+       those after global placement)
+     - every chain runs through the spine, a lockup latch and all eight
+       slices, and shifts 200 bits to ``scan_out``
+   * - ``slice-utilization``
+     - ``scripts/check_targets.py utilization``
+     - ``build/flow/slice/final/dcoh_slice.def`` (``SLICE_DEF``) and the
+       kit's LEFs
+     - utilization is 53.0% to 55.0%
+   * - ``channel-widths``
+     - ``scripts/check_targets.py channels``
+     - ``build/flow/top/final/dcoh.def`` (``TOP_DEF``) and the slice's LEF
+     - every channel between neighbouring slices is at most 12 um
+   * - ``hold-buffer-share``
+     - ``scripts/check_targets.py hold-buffers``
+     - the final DEFs of both levels
+     - hold buffers are at most 10% of the standard-cell area of each level
+   * - ``slvt-share``
+     - ``scripts/count_cells.py --check slvt``
+     - the final netlists of both levels, or the synthesized ones while a
+       level is not routed
+     - SLVT cells are at most 35% of the cells of the slice, of the spine
+       and of the engine
+   * - ``count-cells``
      - ``scripts/count_cells.py``
-     - the synthesized slice and top, the slice a black box in the top
-     - the engine has 40 macros
-   * - ``make xcheck-bad``, ``make scan-shift-bad``
-     - the same checks on a broken copy
-     - ``tests/cases/xcheck_bad/``, ``tests/cases/scan_broken/``
-     - never, and the make target fails
+     - as for ``slvt-share``
+     - the engine has exactly 40 macros
+   * - ``ir-drop-sum``
+     - ``scripts/check_targets.py ir-sum``
+     - ``build/signoff/dcoh_slice/report.json`` and
+       ``build/signoff/dcoh/report.json`` from whole sign-off runs
+     - the slice's drop plus the top's is at most 3% on every rail
+
+The targets ``xcheck-bad`` and ``scan-shift-bad`` run those two checks on
+their bad inputs and must fail, which the Makefile's ``xcheck-bad-fails``
+and ``scan-shift-bad-fails`` test. Every other check has a target
+``NAME-bad-fails`` of its own, which passes only when the check exits with 1
+on its bad input and prints the expected line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+   * - ``xcheck-bad``
+     - ``tests/cases/xcheck_bad/fatal_no_reset.patch`` on a copy of the RTL
+   * - ``scan-shift-bad``
+     - ``tests/cases/scan_broken/break_chain.py`` on a copy of the placed
+       slice
+   * - ``scan-shift-top-bad-fails``
+     - ``tests/cases/scan_top_broken/cut_slice_input.py`` on a copy of the
+       top netlist, which leaves ``scan_in[4]`` of ``u_slice3`` open
+   * - ``slice-utilization-bad-fails``
+     - ``tests/cases/utilization_bad/dcoh_slice.def``, ten rows at 62%
+       with fill cells beside
+   * - ``channel-widths-bad-fails``
+     - ``tests/cases/channels_bad/dcoh.def``, the slices with a 20 um channel
+       between columns 1 and 2
+   * - ``hold-buffer-share-bad-fails``
+     - ``tests/cases/hold_buffers_bad/``, a slice whose cells are 17% hold
+       buffers and a top with 2%
+   * - ``slvt-share-bad-fails``
+     - ``tests/cases/slvt_bad/all_slvt.sed`` on a copy of the synthesized
+       slice, which makes every cell SLVT
+   * - ``count-cells-bad-fails``
+     - ``tests/cases/count_cells_bad/drop_bias_sram.sed`` on a copy of the
+       synthesized slice, which removes the bias SRAM
+   * - ``ir-drop-sum-bad-fails``
+     - ``tests/cases/ir_drop_bad/``, two reports whose drops on ``VSS`` add
+       up to 3.18%
 
 Four-state check
 ----------------
@@ -75,6 +143,16 @@ are clocked from ``clk`` and chain 8 from ``ring_clk`` (through clock gates
 whose test enable is ``scan_en``), and that the scan enable of each flop
 comes from ``scan_en``. Flops that are not scan flops are listed.
 
+For the top level the slice's netlist is traced first. The top's trace then
+steps over a slice from its ``scan_out[n]`` to its ``scan_in[n]``, adding
+the length and inversion of the slice's chain n. A top chain must pass
+through the spine's flops first, then through a lockup latch, and then
+through chain n of each of the eight slices exactly once. Each slice chain
+must end in its own lockup latch, and the ``clk``, ``ring_clk``,
+``scan_en`` and ``scan_mode`` pins of every slice must come from the ports
+of the same name. The lengths and inversions of the whole chains go to the
+testbench.
+
 The testbench then holds ``scan_mode`` and ``scan_en`` at 1 and runs both
 clocks at 10 ns, rising together. Resets are held inactive and all
 functional inputs are X. Each chain gets its own pseudo-random pattern, and
@@ -83,72 +161,166 @@ length, inverted if the chain inverts. A chain that the trace finds broken
 is still simulated over the part that reaches ``scan_out``, so the
 failure shows in both.
 
-The bad input is made by ``tests/cases/scan_broken/break_chain.py`` from
-the placed netlist. It leaves open the scan input of the middle flop of
+The slice's bad input is made by ``tests/cases/scan_broken/break_chain.py``
+from the placed netlist. It leaves open the scan input of the middle flop of
 chain 4 (``SCAN_BREAK=cut``, the default), exchanges the scan inputs of
 the middle flops of chains 3 and 4 (``SCAN_BREAK=swap``), or leaves open
-the scan enable of the middle flop of chain 4 (``SCAN_BREAK=enable``).
+the scan enable of the middle flop of chain 4 (``SCAN_BREAK=enable``). The
+top's bad input ties ``scan_in[4]`` of ``u_slice3`` to ``1'bz`` in place of
+the net from ``u_slice2``.
 
-Cell count
-----------
+Layout targets
+--------------
 
-The script counts the instances of each synthesized netlist by master and
-gives the total as eight times the cells of the slice plus those of the
-spine. Any
-statement that it cannot read, or a master that is neither a standard
-cell, an SRAM macro nor the slice, fails the check.
+Utilization is the area of standard cells, taps and macros over the core
+area, which is the bounding box of the rows. A standard cell is a master of
+LEF class ``CORE`` with a signal pin. Fill and decap cells have supply pins
+alone and are left out, and taps are the class ``CORE WELLTAP``. Sizes are
+read at run time from the kit's LEFs under ``$FLOW_HOME``.
+
+The channel check groups the eight slices into rows by their vertical span,
+sorts each row by x and takes the gap between neighbours from the DEF's
+placement and the slice's LEF size. It fails unless there are two rows of
+four. It also prints the spine's height (from the lower row's top edge to the
+upper row's bottom edge) and the left margin (from the die's edge to the
+first column). Those two have no limit here, since ``check-floorplan-top``
+holds them to the floorplan.
+
+Hold buffers are the instances that hold repair inserts. The resizer names
+them ``hold`` followed by a number (``HB3xp67`` and ``HB4xp67`` cells in a
+small trial of hold repair), so the check matches instance names of the form
+``holdN``. Their area is taken over the standard-cell area of each level,
+counted as for utilization, so fill, decap, taps, SRAMs and slices are left
+out.
+
+Cell counts
+-----------
+
+The script counts the instances of each netlist by master and gives the
+total as eight times the cells of the slice plus those of the spine. Taps,
+fill and decap cells are not counted as cells. The total is printed with its
+difference from the estimate of about 224,000 cells, and the macros must be
+exactly 40. A cell is SLVT when its master ends in ``_ASAP7_75t_SL``. The
+SLVT share is checked for the slice, for the spine and for the engine, where
+the slice counts eight times. While a final netlist is missing, the script
+counts the synthesized one of that level and says so in a note. Any
+statement that it cannot read, or a master that is neither a standard cell,
+an SRAM macro nor the slice, fails the check.
+
+IR drop of both levels
+----------------------
+
+A whole sign-off run of each level writes the worst static drop of every
+supply net into its ``report.json``, as an item ``drop/NET`` of the check
+``ir``. The script adds the slice's figure to the top's for each rail. It
+fails when a report, its ``ir`` check or a rail's figure is missing, or when
+the two reports name different rails. The split of 1.0% to the slice and
+2.0% to the top is judged by the sign-off command at each level.
 
 Last results
 ------------
 
-These results come from one run of each target on the RTL of this
-commit, the slice synthesized from it, and the slice placed through global
-placement with the chains stitched.
+Every run below was made on the working tree of commit ``b87315f``. The
+slice was synthesized and placed again from it with a die of 160.92 um by
+160.416 um. The top was placed earlier around the 156.6 um by 156.624 um
+abstract of the slice and was not placed again. No level is routed yet, so
+the layout targets ran on the DEFs after global placement, given on the
+make command line.
 
 .. list-table::
    :header-rows: 1
 
-   * - target
+   * - run
      - result
      - figures
-   * - ``xcheck``, RTL
+   * - ``make xcheck-rtl``
      - pass
      - 1,042 samples of 24 outputs, none unknown. ``host_req_ready`` is
-       first 1 in cycle 268 after release. 1 host and 1 device request
+       first 1 in cycle 271 after release. 1 host and 1 device request
        accepted, 1 response, 1 completion and 2 ordered requests.
-   * - ``xcheck``, synthesized slice
+   * - ``make xcheck-gate``
      - pass
      - the same figures
-   * - ``xcheck-bad``
+   * - ``make xcheck-bad``
      - fails, as it must
-     - 2,416 unknown samples. ``host_birsp_ready`` is unknown from 3.9 ns
-       after release, ``host_req_ready`` and ``dev_req_ready`` from 314 ns.
-   * - ``scan-shift``
+     - 2,410 unknown samples. ``host_birsp_ready`` is unknown from 3.9 ns
+       after release, ``host_req_ready`` and ``dev_req_ready`` from 318 ns.
+   * - ``make scan-shift``
      - pass
-     - chains of 1,343, 1,344, 1,343, 1,344, 1,343, 1,344, 1,343, 1,344
-       and 99 flops (10,847 in all), the odd lengths inverted, each with one
+     - chains of 1,360, 1,361, 1,360, 1,361, 1,360, 1,361, 1,360, 1,361
+       and 98 flops (10,982 in all), the odd lengths inverted, each with one
        lockup latch. 200 of 200 bits arrive at each ``scan_out``.
-   * - ``scan-shift-bad``
-     - fails, as it must, with each break
-     - With ``cut``, chain 4 is broken, 671 flops are on no chain and
-       ``scan_out[4]`` is X. With ``swap``, chains 3 and 4 each start at
-       the ``scan_in`` of the other and both miss their bits. With
-       ``enable``, one scan enable is open and ``scan_out[4]`` is X.
-   * - ``count-cells``
+   * - ``make scan-shift-bad``
+     - fails, as it must
+     - With ``cut``, chain 4 is broken, 680 flops are on no chain and
+       ``scan_out[4]`` is X.
+   * - ``make scan-shift-top``
      - pass
-     - slice 32,712 cells and 5 macros, spine 17,517 cells, engine 279,213
-       cells (24.6% above the estimate of about 224,000) and 40 macros,
-       SLVT 0.9% of cells. A copy of the slice without its bias SRAM
-       fails with 32 macros.
+     - chains of 11,785, 11,793, 11,784, 11,792, 11,784, 11,792, 11,784,
+       11,792 and 860 flops. Each has 904 or 905 spine flops (76 on chain
+       8), a lockup latch, then eight slice chains. 200 of 200 bits arrive
+       at each ``scan_out`` after 11,994 edges.
+   * - ``make scan-shift-top-bad-fails``
+     - pass, since the check fails
+     - chain 4 is broken at ``u_slice3``, 904 spine flops are on no chain,
+       and ``scan_out[4]`` is X for all 200 bits.
+   * - ``make slice-utilization SLICE_DEF=build/flow/slice/def/3_3_place_gp.def``
+     - fails
+     - 51.18% of a 25,290.5 um2 core: cells 6,524.8 um2, taps 97.8 um2,
+       macros 6,320.2 um2. The same check gave 54.31% of 23,851.7 um2 with
+       the 156.6 um slice.
+   * - ``make slice-utilization-bad-fails``
+     - pass, since the check fails
+     - 62.00%, with 5.5 um2 of fill left out
+   * - ``make channel-widths TOP_DEF=build/flow/top/def/3_3_place_gp.def``
+     - pass
+     - every channel 11.880 um, spine 41.016 um tall, left margin 8.208 um
+   * - ``make channel-widths-bad-fails``
+     - pass, since the check fails
+     - widest channel 20.000 um
+   * - ``make hold-buffer-share SLICE_DEF=... TOP_DEF=...`` on both placed
+       DEFs
+     - pass, with nothing to measure
+     - no hold buffers yet at either level (6,524.8 um2 and 4,358.7 um2 of
+       standard cells)
+   * - ``make hold-buffer-share-bad-fails``
+     - pass, since the check fails
+     - slice 17.07%, top 2.02%
+   * - ``make slvt-share``
+     - pass
+     - synthesized netlists: slice 0.8%, spine 0.7%, engine 0.8%. On the
+       placed netlists (script run by hand): slice 2.1%, spine 1.1%, engine
+       2.0%.
+   * - ``make slvt-share-bad-fails``
+     - pass, since the check fails
+     - slice 100.0%, engine 92.6%
+   * - ``make count-cells``
+     - pass
+     - synthesized netlists: slice 31,784 cells and 5 macros, spine 20,345
+       cells, engine 274,617 cells (22.6% above the estimate of about
+       224,000) and 40 macros
+   * - ``make count-cells-bad-fails``
+     - pass, since the check fails
+     - 32 macros
+   * - ``make ir-drop-sum``
+     - fails
+     - neither level has had a whole sign-off run, so
+       ``build/signoff/dcoh_slice/report.json`` does not exist
+   * - ``make ir-drop-sum-bad-fails``
+     - pass, since the check fails
+     - ``VDD`` 2.77%, ``VSS`` 3.18%
 
-Six flops of each slice are not scan flops. They are the first and second
-stages of the three reset synchronizers, which have an asynchronous reset
-that no ASAP7 scan flop has.
+Six flops of each slice and ten of the spine are not scan flops. They are
+the first and second stages of the reset synchronizers, which have an
+asynchronous reset that no ASAP7 scan flop has.
 
 Not checked
 -----------
 
-The scan shift covers the slice alone. The top level's chains, which run
-through the spine and then through every slice, are not simulated. No
-check is made with a random start state, with a reset of one domain
-alone, or with cell delays.
+No level is routed, so utilization, channels and hold buffers have been
+measured on placed DEFs alone, and the hold-buffer share has nothing to
+measure until hold repair runs. The cell count and the SLVT share rest on
+synthesized netlists until the final ones exist. The IR drop sum has not
+run. The scan shift runs without cell delays, so it shows the order and
+polarity of the chains but not their hold margins. No check is made with a
+random start state, with a reset of one domain alone, or with cell delays.

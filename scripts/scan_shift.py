@@ -220,19 +220,39 @@ def model_name(master):
     return re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
 
 
+class Chain:
+    def __init__(self):
+        self.flops = []
+        self.latches = []
+        self.blocks = []
+        self.steps = []
+        self.inverted = 0
+        self.broken = None
+
+    def close(self, broken=None):
+        self.broken = broken
+        for items in (self.flops, self.latches, self.blocks, self.steps):
+            items.reverse()
+        return self
+
+
 class Tracer:
-    def __init__(self, netlist):
+    # blocks gives, for a hardened block's master, the length, inversion and end latch of each chain
+    def __init__(self, netlist, blocks=None):
         self.netlist = netlist
+        self.blocks = blocks or {}
         self.roots = {}
 
     def cell(self, instance):
         return re.sub(r"_ASAP7_75t_\w+$", "", self.netlist.masters[instance])
 
-    def connection(self, instance, pin):
+    def connection(self, instance, pin, bit=None):
         bits = self.netlist.pins[instance].get(pin)
         if not bits:
             return None
-        return bits[0]
+        if bit is None:
+            return bits[0]
+        return bits[len(bits) - 1 - bit] if bit < len(bits) else None
 
     # the port behind a net, through buffers, inverters and clock gates
     def root(self, net, through_gates=False):
@@ -276,56 +296,137 @@ class Tracer:
 
     # backward from scan_out[chain] to scan_in[chain]
     def chain(self, index):
+        found = Chain()
         net = f"scan_out[{index}]"
-        flops = []
-        latches = []
-        inverted = 0
         seen = set()
         while True:
             if net is None:
-                return flops[::-1], latches, inverted, "a scan input pin is unconnected"
+                return found.close("a scan input pin is unconnected")
             if net in seen:
-                return flops[::-1], latches, inverted, f"the chain loops at net {net}"
+                return found.close(f"the chain loops at net {net}")
             seen.add(net)
             source = self.netlist.driver.get(net)
             if source is None:
-                return flops[::-1], latches, inverted, f"net {net} has no driver"
+                return found.close(f"net {net} has no driver")
             if source[0] == "port":
                 if source[1] == f"scan_in[{index}]":
-                    return flops[::-1], latches, inverted, None
-                return flops[::-1], latches, inverted, f"the chain starts at port {source[1]}"
+                    return found.close()
+                return found.close(f"the chain starts at port {source[1]}")
             if source[0] == "assign":
                 if source[1].startswith("const:"):
-                    return flops[::-1], latches, inverted, f"net {net} is tied to {source[1][6:]}"
+                    return found.close(f"net {net} is tied to {source[1][6:]}")
                 net = source[1]
                 continue
             instance = source[1]
             cell = self.cell(instance)
-            if cell.startswith("SDF"):
-                flops.append(instance)
-                inverted ^= 1
+            master = self.netlist.masters[instance]
+            if master in self.blocks:
+                if source[2] != f"scan_out[{index}]":
+                    return found.close(f"{instance} drives net {net} from its pin {source[2]}")
+                found.blocks.append(instance)
+                found.steps.append("block")
+                found.inverted ^= self.blocks[master][index][1]
+                net = self.connection(instance, "scan_in", index)
+            elif cell.startswith("SDF"):
+                found.flops.append(instance)
+                found.steps.append("flop")
+                found.inverted ^= 1
                 net = self.connection(instance, "SI")
             elif re.match(r"(DLL|DHL)", cell):
-                latches.append(instance)
+                found.latches.append(instance)
+                found.steps.append("latch")
                 net = self.connection(instance, "D")
             elif re.match(r"(BUF|HB)", cell):
                 net = self.connection(instance, "A")
             elif re.match(r"(INV|CKINV)", cell):
-                inverted ^= 1
+                found.inverted ^= 1
                 net = self.connection(instance, "A")
             else:
-                return flops[::-1], latches, inverted, f"{instance} ({self.netlist.masters[instance]}) drives net {net}"
+                return found.close(f"{instance} ({master}) drives net {net}")
+
+
+def read_netlist(path, outputs_of):
+    try:
+        return Netlist(path, outputs_of), None
+    except NetlistError as error:
+        return None, f"SCAN ERROR: {path}: {error}"
+
+
+# chains of one level: order, clocks, scan enables and coverage
+def trace_level(netlist, tracer, faults, label=""):
+    scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")}
+    if not scan_flops:
+        faults.append(f"{label}the netlist has no scan flops")
+    for chain in range(len(CHAIN_CLOCKS)):
+        if f"scan_in[{chain}]" not in netlist.driver:
+            faults.append(f"{label}port scan_in[{chain}] is missing")
+
+    chains = []
+    placed = {}
+    for chain, clock in enumerate(CHAIN_CLOCKS):
+        found = tracer.chain(chain)
+        if found.broken:
+            faults.append(f"{label}chain {chain} is broken: {found.broken}")
+        wrong_clock = []
+        for flop in found.flops:
+            if flop in placed:
+                faults.append(f"{label}flop {flop} is on chains {placed[flop]} and {chain}")
+            placed[flop] = chain
+            port, clock_inverted, gates = tracer.root(tracer.connection(flop, "CLK"), through_gates=True)
+            if port != clock or clock_inverted:
+                wrong_clock.append(f"{flop} on {port}{' inverted' if clock_inverted else ''}")
+            for gate in gates:
+                enable, enable_inverted, _ = tracer.root(tracer.connection(gate, "SE"))
+                if enable != "scan_en" or enable_inverted:
+                    faults.append(f"{label}clock gate {gate} has its test enable from {enable}")
+            enable, enable_inverted, _ = tracer.root(tracer.connection(flop, "SE"))
+            if enable != "scan_en" or enable_inverted:
+                faults.append(f"{label}flop {flop} of chain {chain} has its scan enable from {enable}")
+        if wrong_clock:
+            faults.append(f"{label}chain {chain} should be on {clock} alone, but has {len(wrong_clock)} flops elsewhere, such as {wrong_clock[0]}")
+        chains.append((chain, clock, found))
+
+    missing = sorted(scan_flops - set(placed))
+    if missing:
+        faults.append(f"{label}{len(missing)} scan flops are on no chain, such as {missing[0]}")
+    other_flops = sorted(name for name, master in netlist.masters.items() if re.match(r"(DFF|ASYNC_DFF)", master))
+    return chains, scan_flops, other_flops
+
+
+# A top chain runs through the spine's flops, a lockup latch and then the same chain of
+# every slice, each of which ends in its own latch.
+def check_top_chains(netlist, tracer, chains, slices, slice_chains, faults):
+    for instance in slices:
+        for pin, port in (("clk", "clk"), ("ring_clk", "ring_clk"), ("scan_en", "scan_en"), ("scan_mode", "scan_mode")):
+            source, inverted, _ = tracer.root(tracer.connection(instance, pin))
+            if source != port or inverted:
+                faults.append(f"pin {pin} of {instance} comes from {source}{' inverted' if inverted else ''}, not {port}")
+    for chain, clock, found in chains:
+        if found.broken:
+            continue
+        if sorted(found.blocks) != sorted(slices):
+            faults.append(f"chain {chain} passes through {len(found.blocks)} slices ({' '.join(found.blocks)}), not each of {len(slices)} once")
+        if "block" in found.steps and "flop" in found.steps:
+            first_block = found.steps.index("block")
+            last_flop = len(found.steps) - 1 - found.steps[::-1].index("flop")
+            if last_flop > first_block:
+                faults.append(f"chain {chain} has spine flops after its first slice")
+            elif "latch" not in found.steps[last_flop:first_block]:
+                faults.append(f"chain {chain} enters the first slice with no lockup latch after the spine")
+        if not slice_chains[chain][2]:
+            faults.append(f"chain {chain} of the slice does not end in a lockup latch")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Traces the scan chains of a stitched netlist and writes the lengths and inversions for the shift simulation.")
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", required=True, help="the slice, or the top level with --slice-netlist")
+    parser.add_argument("--slice-netlist", help="the slice placed in every dcoh_slice instance of the top level")
     parser.add_argument("--cells", required=True, help="folder of the standard-cell Verilog models")
     parser.add_argument("--macros", nargs="+", required=True, help="Verilog models of the SRAM macros")
     parser.add_argument("--out", required=True, help="folder for chains.txt and plusargs.f")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.cells] + args.macros:
+    for path in [args.netlist, args.cells] + args.macros + ([args.slice_netlist] if args.slice_netlist else []):
         if not os.path.exists(path):
             print(f"SCAN ERROR: {path} does not exist")
             return 2
@@ -337,69 +438,62 @@ def main():
             raise NetlistError(f"no model for cell {master}")
         return outputs[model]
 
-    try:
-        netlist = Netlist(args.netlist, outputs_of)
-    except NetlistError as error:
-        print(f"SCAN ERROR: {args.netlist}: {error}")
-        return 2
-    tracer = Tracer(netlist)
     faults = []
+    blocks = {}
+    slice_chains = None
+    if args.slice_netlist:
+        slice_netlist, error = read_netlist(args.slice_netlist, outputs_of)
+        if error:
+            print(error)
+            return 2
+        if slice_netlist.module != "dcoh_slice":
+            print(f"SCAN ERROR: {args.slice_netlist} holds {slice_netlist.module}, not dcoh_slice")
+            return 2
+        found, _, _ = trace_level(slice_netlist, Tracer(slice_netlist), faults, "slice ")
+        slice_chains = [(len(chain.flops), chain.inverted, chain.steps[-1:] == ["latch"]) for _, _, chain in found]
+        blocks["dcoh_slice"] = slice_chains
+        outputs["dcoh_slice"] = {name for name, direction in slice_netlist.port_dirs.items() if direction == "output"}
+        print("SCAN slice chains of " + ", ".join(f"{length}" for length, _, _ in slice_chains) + " flops")
 
-    scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")}
-    other_flops = sorted(name for name, master in netlist.masters.items()
-                         if re.match(r"(DFF|ASYNC_DFF)", master))
-    if not scan_flops:
-        faults.append("the netlist has no scan flops")
-    for chain in range(len(CHAIN_CLOCKS)):
-        if f"scan_in[{chain}]" not in netlist.driver:
-            faults.append(f"port scan_in[{chain}] is missing")
+    netlist, error = read_netlist(args.netlist, outputs_of)
+    if error:
+        print(error)
+        return 2
+    tracer = Tracer(netlist, blocks)
+    chains, scan_flops, other_flops = trace_level(netlist, tracer, faults)
+    slices = sorted(name for name, master in netlist.masters.items() if master == "dcoh_slice")
+    if args.slice_netlist:
+        if len(slices) != 8:
+            faults.append(f"the top level has {len(slices)} slices, not 8")
+        check_top_chains(netlist, tracer, chains, slices, slice_chains, faults)
 
-    # chains
-    chains = []
-    placed = {}
-    for chain, clock in enumerate(CHAIN_CLOCKS):
-        flops, latches, inverted, broken = tracer.chain(chain)
-        if broken:
-            faults.append(f"chain {chain} is broken: {broken}")
-        wrong_clock = []
-        for flop in flops:
-            if flop in placed:
-                faults.append(f"flop {flop} is on chains {placed[flop]} and {chain}")
-            placed[flop] = chain
-            port, clock_inverted, gates = tracer.root(tracer.connection(flop, "CLK"), through_gates=True)
-            if port != clock or clock_inverted:
-                wrong_clock.append(f"{flop} on {port}{' inverted' if clock_inverted else ''}")
-            for gate in gates:
-                enable, enable_inverted, _ = tracer.root(tracer.connection(gate, "SE"))
-                if enable != "scan_en" or enable_inverted:
-                    faults.append(f"clock gate {gate} has its test enable from {enable}")
-            enable, enable_inverted, _ = tracer.root(tracer.connection(flop, "SE"))
-            if enable != "scan_en" or enable_inverted:
-                faults.append(f"flop {flop} of chain {chain} has its scan enable from {enable}")
-        if wrong_clock:
-            faults.append(f"chain {chain} should be on {clock} alone, but has {len(wrong_clock)} flops elsewhere, such as {wrong_clock[0]}")
-        chains.append((chain, clock, len(flops), inverted, latches, flops, broken))
-
-    missing = sorted(scan_flops - set(placed))
-    if missing:
-        faults.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
+    def length(chain, found):
+        inside = slice_chains[chain][0] * len(found.blocks) if slice_chains else 0
+        return len(found.flops) + inside
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "chains.txt"), "w") as report:
-        report.write("chain clock length inverted lockup first last\n")
-        for chain, clock, length, inverted, latches, flops, broken in chains:
-            first = flops[0] if flops else "-"
-            last = flops[-1] if flops else "-"
-            report.write(f"{chain} {clock} {length} {inverted} {len(latches)} {first} {last}{' broken' if broken else ''}\n")
+        report.write("chain clock length inverted lockup slices first last\n")
+        for chain, clock, found in chains:
+            first = found.flops[0] if found.flops else "-"
+            last = found.flops[-1] if found.flops else "-"
+            report.write(f"{chain} {clock} {length(chain, found)} {found.inverted} {len(found.latches)} {len(found.blocks)} "
+                         f"{first} {last}{' broken' if found.broken else ''}\n")
     with open(os.path.join(args.out, "plusargs.f"), "w") as plusargs:
-        for chain, clock, length, inverted, latches, flops, broken in chains:
-            plusargs.write(f"+scan_length{chain}={length} +scan_inverted{chain}={inverted}\n")
+        for chain, clock, found in chains:
+            plusargs.write(f"+scan_length{chain}={length(chain, found)} +scan_inverted{chain}={found.inverted}\n")
 
     print(f"SCAN {args.netlist}: {len(netlist.masters)} instances, {len(scan_flops)} scan flops, "
           f"{len(other_flops)} other flops")
-    print("SCAN chain  clock     length  inverted  lockup latches")
-    for chain, clock, length, inverted, latches, flops, broken in chains:
-        print(f"SCAN {chain:5d}  {clock:8s}  {length:6d}  {'yes' if inverted else 'no':8s}  {len(latches)}")
+    if args.slice_netlist:
+        print("SCAN chain  clock     length  inverted  spine flops  slices  lockup latches")
+        for chain, clock, found in chains:
+            print(f"SCAN {chain:5d}  {clock:8s}  {length(chain, found):6d}  {'yes' if found.inverted else 'no':8s}  "
+                  f"{len(found.flops):11d}  {len(found.blocks):6d}  {len(found.latches)} + {len(found.blocks)} in the slices")
+    else:
+        print("SCAN chain  clock     length  inverted  lockup latches")
+        for chain, clock, found in chains:
+            print(f"SCAN {chain:5d}  {clock:8s}  {len(found.flops):6d}  {'yes' if found.inverted else 'no':8s}  {len(found.latches)}")
     for flop in other_flops:
         print(f"SCAN not a scan flop: {flop} ({netlist.masters[flop]})")
     for fault in faults:
