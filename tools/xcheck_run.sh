@@ -1,6 +1,7 @@
 #!/bin/bash
 # tools/xcheck_run.sh xcheck OUT_DIR NETLIST|- RTL_FILES..
 # tools/xcheck_run.sh scan OUT_DIR NETLIST
+# tools/xcheck_run.sh scan-shift-top OUT_DIR TOP_NETLIST SLICE_NETLIST
 set -euo pipefail
 check=$1
 out=$2
@@ -8,6 +9,7 @@ netlist=$3
 shift 3
 
 POPPY=${POPPY:-poppy}
+THREADS=${SIM_THREADS:-4}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 command -v "$POPPY" > /dev/null || { echo "$check: the simulator $POPPY is not installed"; exit 2; }
 [ -d "$cells" ] || { echo "$check: no cell models in $cells"; exit 2; }
@@ -46,6 +48,20 @@ case $check in
     echo "-f $out/plusargs.f" >> "$list"
     top=scan_shift_tb
     ;;
+  scan-shift-top)
+    slice=${1:-}
+    [ -s "$slice" ] || { echo "$check: slice netlist ${slice:-(none)} is missing"; exit 2; }
+    sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$slice" > "$out/slice.v"
+    python3 scripts/scan_shift.py --netlist "$netlist" --slice-netlist "$slice" --cells "$cells" \
+      --macros tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv --out "$out" \
+      | tee "$out/chains.log" || traced=$?
+    if [ "${traced:-0}" -gt 1 ]; then exit "$traced"; fi
+    printf '%s\n' "$out/netlist.v" "$out/slice.v" >> "$list"
+    for model in "$cells"/*.v; do echo "-v $model" >> "$list"; done
+    echo tests/scan/dcoh_scan_shift_tb.sv >> "$list"
+    echo "-f $out/plusargs.f" >> "$list"
+    top=dcoh_scan_shift_tb
+    ;;
   *)
     echo "unknown check $check"
     exit 2
@@ -53,7 +69,7 @@ case $check in
 esac
 
 # zero-delay cells, without the models' timing checks
-"$POPPY" sim -f "$list" --top "$top" --seed 1 --threads 4 --build-threads 4 -nospecify \
+"$POPPY" sim -f "$list" --top "$top" --seed 1 --threads "$THREADS" --build-threads "$THREADS" -nospecify \
   > "$out/sim.log" 2>&1 || simulated=$?
 grep -E '^(XCHECK|SCAN)|FATAL|[Ee]rror' "$out/sim.log" || true
 if [ "${traced:-0}" -ne 0 ]; then
@@ -68,4 +84,5 @@ if ! grep -qE '^(XCHECK|SCAN) PASS' "$out/sim.log"; then
   echo "$check: FAIL (the simulation ended without a result; log in $out/sim.log)"
   exit 1
 fi
-echo "$check: PASS"
+summary=$(sed -nE 's/^(XCHECK|SCAN) PASS:? ?//p' "$out/sim.log")
+echo "$check: PASS${summary:+ ($summary)}"
