@@ -8,7 +8,7 @@ TOP := $(FLOW_BUILD)/top
 TOP_RESULTS := $(TOP)/orfs/results/asap7/dcoh/base
 RTL_FILES := rtl/dcoh_pkg.sv $(filter-out rtl/dcoh_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth-slice place-slice synth-top place-top check-floorplan check-floorplan-top equiv-slice FORCE
+.PHONY: synth-slice place-slice cts-slice route-slice views-slice synth-top place-top check-floorplan check-floorplan-top equiv-slice FORCE
 FORCE:
 
 # A checksum file is rewritten only when the content of its inputs changes, so a stage
@@ -67,17 +67,52 @@ $(SLICE)/timing.rpt: $(SLICE)/def/3_3_place_gp.def flow/report_placed.tcl
 	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_3_timing)
 	cp $(SLICE)/orfs/reports/asap7/dcoh_slice/base/3_3_timing.rpt $@
 
-# The slice's abstract for the top level: a LEF of the placed slice and a Liberty view
-# for each corner, each corner in a session of its own.
+# slice clock tree, with timing repaired against port budgets that follow the tree
+SLICE_CTS_INPUTS := $(SLICE)/def/3_3_place_gp.def flow/slice/config.mk flow/slice/cts_pre.tcl \
+	flow/slice/cts_post.tcl flow/cts_sram.tcl constraints/dcoh_slice.sdc
+
+$(SLICE)/cts.sum: $(SLICE_CTS_INPUTS) FORCE
+	$(checksum)
+
+$(SLICE)/def/4_cts.def: $(SLICE)/cts.sum
+	rm -f $(SLICE_RESULTS)/3_4* $(SLICE_RESULTS)/3_5* $(SLICE_RESULTS)/3_place* $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
+	$(call save_stage,$(SLICE_RESULTS),4_cts,$(SLICE)/def)
+
+cts-slice: $(SLICE)/def/4_cts.def
+
+# slice routing, fill, the final database and its GDS
+$(SLICE)/route.sum: $(SLICE)/def/4_cts.def FORCE
+	$(checksum)
+
+$(SLICE)/final/dcoh_slice.def: $(SLICE)/route.sum
+	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_* $(SLICE_RESULTS)/route.guide
+	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,do-route do-finish do-gds)
+	$(call save_stage,$(SLICE_RESULTS),5_1_grt,$(SLICE)/def)
+	$(call save_stage,$(SLICE_RESULTS),5_route,$(SLICE)/def)
+	mkdir -p $(SLICE)/final
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.sdc $(SLICE_RESULTS)/6_final.spef $(SLICE)/final/
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final/dcoh_slice.gds
+	cd $(SLICE)/final && for file in 6_final.*; do mv $$file dcoh_slice.$${file#6_final.}; done
+
+route-slice: $(SLICE)/final/dcoh_slice.def
+
+# The slice's abstract for the top level: a LEF and a Liberty view for each corner, each
+# corner in a session of its own. CI places the top from the placed slice's abstract
+# (SLICE_VIEW_STAGE=3_3_place_gp), a full build from the routed slice's.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_SOURCE := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE)/final/dcoh_slice.def,$(SLICE)/def/$(SLICE_VIEW_STAGE).def)
 SLICE_VIEWS := $(SLICE)/views/dcoh_slice.lef $(addprefix $(SLICE)/views/dcoh_slice_,slow.lib fast.lib typical.lib)
 
-$(SLICE)/views.sum: $(SLICE)/def/3_3_place_gp.def constraints/dcoh_slice_views.sdc constraints/dcoh_slice.sdc flow/slice/views.tcl FORCE
+$(SLICE)/views.sum: $(SLICE_VIEW_SOURCE) constraints/dcoh_slice_views.sdc constraints/dcoh_slice.sdc flow/slice/views.tcl FORCE
 	$(checksum)
 
 $(SLICE_VIEWS) &: $(SLICE)/views.sum
 	mkdir -p $(SLICE)/views
-	$(foreach corner,slow fast typical,$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run CORNERS=$(corner) VIEW_STAGE=3_3_place_gp \
+	$(foreach corner,slow fast typical,$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run CORNERS=$(corner) VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	  VIEWS_DIR=$(abspath $(SLICE)/views) RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$(corner))$(newline))
+
+views-slice: $(SLICE_VIEWS)
 
 # top synthesis, with the slice as a black box
 synth-top: $(TOP)/synth/dcoh.v
@@ -145,3 +180,8 @@ pictures: $(SLICE)/def/3_3_place_gp.def $(TOP)/def/3_3_place_gp.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
 	DEF=$(TOP)/def/3_3_place_gp.def PNG=runs/top_placed.png RESOLUTION=0.4 EXTRA_LEFS=$(SLICE)/views/dcoh_slice.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+# feed points of the static drop analysis at both levels, written into signoff/ and committed
+ir-sources: $(TOP)/def/3_3_place_gp.def $(SLICE)/def/3_3_place_gp.def
+	python3 scripts/ir_sources.py --top-def $(TOP)/def/3_3_place_gp.def --slice-def $(SLICE)/def/3_3_place_gp.def \
+	  --slice-out signoff/dcoh_slice.sources.toml --top-out signoff/dcoh.sources.toml

@@ -16,11 +16,14 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+# The platform bars every *xp* cell. The hold buffers HB1xp67 to HB4xp67 are freed, since
+# they give the most delay for their area.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 
 # floorplan
-export DIE_AREA = 0 0 156.6 156.624
-export CORE_AREA = 1.08 1.08 155.52 155.52
+export DIE_AREA = 0 0 160.92 160.416
+export CORE_AREA = 1.08 1.08 159.84 160.38
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/slice/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slice/macros.tcl
@@ -39,3 +42,23 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Placement repair. Slews and loads are repaired with margin, since the routed wires of
+# the first routed slice came out longer than the estimates (593 ps on a 320 ps limit).
+export TNS_END_PERCENT = 100
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
+# clock tree; timing is repaired in the post-tree hook once the port budgets follow the tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+
+# The slice keeps 8 ps of hold margin, since its paths read a few picoseconds worse in
+# flat timing than alone.
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 10
+
+# Routing and finishing. Filler cells close the rows; the kit's flow has no metal fill
+# rules, so there is no density fill.

@@ -1,0 +1,13 @@
+# clock wires at the resistance of M5, where the tree is routed
+set_wire_rc -clock -layer M5
+
+# The SRAMs leave the clock net while the tree is built, or the builder gives them a
+# macro tree of their own that clocks them well before the registers. They go back on
+# the register tree afterwards.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend ::sram_clock_pins $pin
+  $pin disconnect
+}
