@@ -11,8 +11,9 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # clk and ring_clk are asynchronous. Every crossing samples held data behind a toggle
 # synchronizer, so its data paths are bounded by one clk period and have no hold check.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks clk]
+# In the shift mode that period is 10 ns, which also bounds scan_en at the ring_clk flops.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
@@ -27,10 +28,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 # scan_mode is static and held by case analysis in every mode, the flow's included
-set_case_analysis [dict get $held scan_mode] [get_ports scan_mode]
+set_case_analysis [dict get $held scan_mode] [get_ports scan_mode] ;# test mode fixed for the whole mode
 if {[dict exists $held scan_en]} {
   # scan_en is held as well in the functional mode, where no chain shifts
-  set_case_analysis [dict get $held scan_en] [get_ports scan_en]
+  set_case_analysis [dict get $held scan_en] [get_ports scan_en] ;# no chain shifts in this mode
 }
 
 # Drive and load. The slice's timing views leave the drivers out, since the top level

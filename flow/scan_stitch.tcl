@@ -173,5 +173,35 @@ foreach flops $chains {
 close $report
 puts "scan: [llength $chains] chains stitched"
 
-# the lockup latches take their supplies like every other cell
+# The flow buffers ports before the chains exist and skips inputs held by case analysis,
+# so the scan ports and scan_mode get their buffers here.
+set port_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(scan_in|scan_out|scan_mode)} [$bterm getName]]} continue
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} continue
+  set pins [$outer getITerms]
+  if {![llength $pins]} continue
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+  if {[lsearch -exact [lmap pin $pins { [[$pin getInst] getMaster] isBlock }] 1] >= 0} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_buffer_${name}_net"]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# the lockup latches and port buffers take their supplies like every other cell
 global_connect
