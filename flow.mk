@@ -75,7 +75,7 @@ $(SLICE)/cts.sum: $(SLICE_CTS_INPUTS) FORCE
 	$(checksum)
 
 $(SLICE)/def/4_cts.def: $(SLICE)/cts.sum
-	rm -f $(SLICE_RESULTS)/3_4* $(SLICE_RESULTS)/3_5* $(SLICE_RESULTS)/3_place* $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/6_*
+	rm -f $(SLICE_RESULTS)/3_4* $(SLICE_RESULTS)/3_5* $(SLICE_RESULTS)/3_place* $(SLICE_RESULTS)/4_*
 	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
 	$(call save_stage,$(SLICE_RESULTS),4_cts,$(SLICE)/def)
 
