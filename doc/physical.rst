@@ -17,10 +17,12 @@ Slice
 Outline
 ~~~~~~~
 
-The slice outline is set from its synthesized size at a utilization of 54%,
-where utilization is the area of standard cells, taps and macros over the
-core area. The standard-cell area grows after synthesis by the scan flops,
-by the buffers of placement and by the clock tree and repair.
+The slice outline is set from the routed slice's area at a utilization of
+54%, where utilization is the area of standard cells, taps and macros over
+the core area, fill left out. The standard-cell area grows after synthesis
+by the scan flops, by the buffers of placement and by the clock tree, hold
+buffers and repair, so the outline was set again once the slice had been
+routed (figures of the routed slice, ``make route-slice``).
 
 .. list-table::
    :header-rows: 1
@@ -33,29 +35,26 @@ by the buffers of placement and by the clock tree and repair.
      - four ``fakeram_256x128`` of 16.72 x 84.0 um and one
        ``fakeram_256x64`` of 16.72 x 42.0 um
    * - standard cells after synthesis
-     - 4,980
-     - 30,423 cells, of which 9,993 are flip-flops, with ``TRACKER_ENTRIES``
-       at 24
-   * - scan flops
-     - 730
-     - ``SDFHx1`` has 0.3645 um2 against 0.2916 um2 of ``DFFHQNx1``
-   * - placement buffers
-     - 370
-     - as measured at global placement
-   * - clock tree, hold and repair
-     - 490
-     - about 8% of the placed cell area
+     - 5,346
+     - 31,784 cells with ``TRACKER_ENTRIES`` at 24
+   * - standard cells after routing
+     - 7,341
+     - with scan, 610 um2 of hold buffers, the clock tree and repair
+   * - taps
+     - 98
+     -
    * - core at 54%
-     - 23,860
-     - 12,890 um2 of cells and macros over 0.54
+     - 25,480
+     - 13,759 um2 of cells, taps and macros over 0.54
 
-The core is therefore 154.44 x 154.44 um (2,860 sites by 572 rows), inset
-by 1.08 um in the die. The die is 156.6 x 156.624 um. Its width is 0.024 um
-more than a multiple of the M5 pitch of 0.048 um, and its height is a
-multiple of it. The top level places the slice in R0 and in R180, and only
-with these sizes do the slice's M5 and M4 pins fall on the top level's
-tracks in both orientations. The outline is set again whenever the cell
-count changes by more than a few percent.
+The core is 158.76 x 159.3 um (2,940 sites by 590 rows), 25,290.5 um2,
+inset by 1.08 um in the die at the left, right and bottom and by 1.116 um
+at the top. The die is 160.92 x 160.416 um (25,814 um2). Its width is
+0.024 um more than a multiple of the M5 pitch of 0.048 um, and its height
+is a multiple of it. The top level places the slice in R0 and in R180, and
+only with such sizes do the slice's M5 and M4 pins fall on the top level's
+tracks in both orientations. The next larger widths that keep this rule
+are 0.432 um apart.
 
 SRAMs
 ~~~~~
@@ -218,8 +217,8 @@ so that each slice keeps its pins on track.
      - 8.21
      - about 8 um for the clock trunk and the left-edge port buffers
    * - column pitch
-     - 168.48
-     - 390 steps of 0.432 um, the most that keeps channels at 12 um or less
+     - 172.80
+     - 400 steps of 0.432 um, the most that keeps channels at 12 um or less
    * - channel
      - 11.88
      - column pitch less the slice width
@@ -227,14 +226,14 @@ so that each slice keeps its pins on track.
      - 8.15
      - to the die edge, with the core's edge on a site
    * - die width
-     - 678.40
+     - 695.68
      - margins, four slices and three channels
    * - spine
-     - 41.02
+     - 41.54
      - about 40 um, with the top row's lower edge on a row line that is a
        multiple of 0.048 um
    * - die height
-     - 356.67
+     - 364.77
      - 1.08 um insets, two slice rows and the spine, up to a row line
 
 Slice ``i`` stands in column ``i mod 4``. Slices 0 to 3 form the top row in

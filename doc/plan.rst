@@ -595,19 +595,19 @@ their pin edge at the top.
      - value
      - basis
    * - slice outline
-     - 158.76 x 158.784 um
-     - 13,320 um2 of cells, taps and macros (6,320 um2 of them SRAM) at
-       54% utilization, from the trial at 32 tracker entries, on the top
-       level's M5 tracks in R0 and R180
+     - 160.92 x 160.416 um (25,814 um2)
+     - 13,759 um2 of cells, taps and macros (6,320 um2 of them SRAM) of the
+       routed slice at 54% utilization, on the top level's M5 tracks in R0
+       and R180
    * - channels
      - 11.88 um
      - the widest whole number of 0.432 um column steps within 12 um
    * - spine height
-     - 41.02 um
+     - 41.54 um
      - about 40 um for the wiring along the spine, rounded to the row and
        track grid
    * - die
-     - 686.88 x 360.99 um
+     - 695.68 x 364.77 um (253,763 um2)
      - 8 um left margin, four columns, two slice rows and the spine
    * - clock insertion
      - 485 ps estimated, 600 ps allowed
