@@ -19,8 +19,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dcoh_slice_fast.lib
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 
 # floorplan: two rows of four slices about the spine
-export DIE_AREA = 0 0 678.402 356.67
-export CORE_AREA = 1.08 1.08 677.322 355.59
+export DIE_AREA = 0 0 695.682 364.77
+export CORE_AREA = 1.08 1.08 694.602 363.69
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top/macros.tcl
@@ -39,3 +39,51 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# placement repair
+export TNS_END_PERCENT = 100
+
+# Clock tree: a scripted trunk and H-tree to the twelve taps, then the tree builder below
+# the spine taps and on ring_clk. Timing is repaired in the post-tree hook once the port
+# budgets follow the tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+
+# Trunk and H-tree on M6 and M7. Their buffers are SLVT, because the trunk and the H-tree
+# take over half of the insertion budget. The trunk has a buffer every 260 um or less.
+export CLOCK_ROUTING_LAYERS = M6-M7
+export CLOCK_TRUNK_STEP = 260
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_TREE_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
+
+# the spine's trees below the taps, in LVT
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CLOCK_MAX_SKEW = 20
+
+# Balance against the slices' registers, in pads of about 16 ps at the slow corner. The
+# boundary keeps 32 ps of hold at the fast corner, 30 ps and a further 2 ps that the routed
+# wires may take.
+export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_PAD_STEP = 16
+export CLOCK_BOUNDARY_HOLD = 32
+
+# Hold is repaired on the global routes to just under zero, so that only the paths that
+# miss get buffers, each of which counts against the share of 10% of cell area. The routed
+# design is then mended to 2 ps.
+export HOLD_SLACK_MARGIN = -1
+export ROUTED_HOLD_MARGIN = 2
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/route_post.tcl
+
+# finishing: the slice's layout goes into the GDS, and the final report records the tree
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/slice/final/dcoh_slice.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/clock_report.tcl
