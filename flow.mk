@@ -174,11 +174,11 @@ check-placed-slice: $(SLICE)/def/3_3_place_gp.def flow/check_placed.tcl
 	$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run RUN_SCRIPT=$(abspath flow/check_placed.tcl) RUN_LOG_NAME_STEM=check_placed) > $(SLICE)/check_placed.log 2>&1 || (tail -20 $(SLICE)/check_placed.log; exit 1)
 	grep -E "macros checked|unconnected supply|placed-design faults" $(SLICE)/check_placed.log
 
-# layout pictures for runs/, drawn from the placed DEFs
-pictures: $(SLICE)/def/3_3_place_gp.def $(TOP)/def/3_3_place_gp.def
-	DEF=$(SLICE)/def/3_3_place_gp.def PNG=runs/slice_placed.png RESOLUTION=0.25 EXTRA_LEFS= \
+# layout pictures for runs/, drawn from the routed DEFs
+pictures: $(SLICE)/final/dcoh_slice.def $(TOP)/final/dcoh.def
+	DEF=$(SLICE)/final/dcoh_slice.def PNG=runs/slice_routed.png RESOLUTION=0.25 EXTRA_LEFS= \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
-	DEF=$(TOP)/def/3_3_place_gp.def PNG=runs/top_placed.png RESOLUTION=0.4 EXTRA_LEFS=$(SLICE)/views/dcoh_slice.lef \
+	DEF=$(TOP)/final/dcoh.def PNG=runs/top_routed.png RESOLUTION=0.6 EXTRA_LEFS=$(SLICE)/views/dcoh_slice.lef \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
 
 # feed points of the static drop analysis at both levels, written into signoff/ and committed

@@ -1,4 +1,4 @@
-include = "signoff/dcoh.limits.toml"
+include = ["signoff/dcoh.limits.toml", "signoff/dcoh.sources.toml"]
 design = "designs/dcoh.json"
 
 [files]
@@ -27,6 +27,14 @@ name = "dcoh_slice"
 lef = "build/flow/slice/views/dcoh_slice.lef"
 gds = "build/flow/slice/final/dcoh_slice.gds"
 lib = { slow = "build/flow/slice/views/dcoh_slice_slow.lib", fast = "build/flow/slice/views/dcoh_slice_fast.lib", typical = "build/flow/slice/views/dcoh_slice_typical.lib" }
+
+# Scan flops, chains and lockup latches are added after synthesis. The functional mode
+# holds scan_en at 0, and the RTL's scan outputs are tied low, so they are not compared.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched in the layout"
 
 # the ring registers cross into clk through a held-data toggle handshake
 [[crossing]]
@@ -123,3 +131,14 @@ name = "scan_en"
 input_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# no input reaches a late wake of a waiting tracker entry
+[[coverage.exclude]]
+module = "dcoh_tracker"
+text = ["late_wait_wake && late_wait_index"]
+reason = "an entry starts to wait at S5 only on the back-invalidate queue entry that it allocates in that cycle, which owes no BIRsp yet, or on a flip request slot, which only a flip start releases, and a flip start occupies S5 itself, so no wait target is released in the cycle in which an entry starts to wait"
+
+# the die frozen with the RTL: 695.682 x 364.77 um around slices of 160.92 x 160.416 um
+[[goal]]
+figure = "die_area_um2"
+max = 253764.0
