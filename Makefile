@@ -2,20 +2,39 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci function-slice function-top early-slice early-top model lock xcheck-bad-fails scan-shift-bad-fails
+.PHONY: ci signoff signoff-slice signoff-top function-slice function-top early-slice early-top model lock xcheck-bad-fails scan-shift-bad-fails
 
 # checks run on every landing
 CI_STEPS = lock function-slice function-top place-slice check-placed-slice check-floorplan equiv-slice early-slice \
-	place-top check-floorplan-top early-top xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells
+	place-top check-floorplan-top early-top xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
+	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
+	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails
 
+# CI places the top level from the placed slice's abstract, so that it needs no routed slice
+ci: export SLICE_VIEW_STAGE = 3_3_place_gp
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
+
+# Every level from a clean checkout to GDS, the sign-off command on each level (the slice
+# first), then the project's own checks on the routed levels. Outside CI.
+SIGNOFF_STEPS = signoff-slice signoff-top scan-shift-top slice-utilization \
+	channel-widths hold-buffer-share slvt-share count-cells ir-drop-sum xcheck
+
+signoff:
+	SCAN_TOP_NETLIST=build/flow/top/final/dcoh.v SCAN_SLICE_NETLIST=build/flow/slice/final/dcoh_slice.v \
+	  scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+signoff-slice: route-slice views-slice
+	$(SIGNOFF) run signoff/dcoh_slice.toml -j $(JOBS)
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS)
 
 lock:
 	$(SIGNOFF) lock
 
 function-slice:
-	$(SIGNOFF) run signoff/dcoh_slice.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function-slice
+	$(SIGNOFF) run signoff/dcoh_slice.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function-slice
 
 early-slice: place-slice
 	$(SIGNOFF) run signoff/dcoh_slice.toml -j $(JOBS) --early build/flow/slice/def/3_3_place_gp.def --out build/signoff/early-slice
@@ -31,7 +50,7 @@ scan-shift-bad-fails:
 	! $(MAKE) --no-print-directory scan-shift-bad
 
 function-top:
-	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function-top
+	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/function-top
 
 # protocol models, outside CI; the model checker is the Debian package rumur
 model:
@@ -39,4 +58,6 @@ model:
 	model/murphi/run.sh build/murphi
 
 include flow.mk
+include flow_top.mk
 include tools/xcheck.mk
+
