@@ -356,18 +356,77 @@ carry power only.
 Clocking
 --------
 
-``clk`` enters at the lower-left corner. A buffered trunk runs up the left
-margin on M7 and along the spine on M6 to the root of an H-tree at the
-centre of the spine. The H-tree has eight slice taps, one at each slice's
-``clk`` pin in the middle of its pin edge, where the slice meets the
-spine, and four spine taps at the column centres, all at the same depth
-and wire length. The spine's own tree below its taps is built to the
-slice's insertion delay, and the useful skew of the slice boundary is set
-by moving the spine's boundary registers to earlier or later leaves.
-``ring_clk`` gets its own tree to the eight slices and the ring controller.
+Slice
+~~~~~
 
-The trees are not built yet. Placement is timed with ideal clocks, so
-every figure below leaves out skew and insertion delay.
+The slice's tree is built by the tree builder from its ``clk`` pin, with
+clock wires estimated at the resistance of M5, where they are routed. The
+SRAMs leave the clock net while the tree is built, or the builder would give
+them a macro tree of their own, clocked well before the registers. Each SRAM
+then gets a ``BUFx12f`` buffer of its own beside the nearest leaf buffer of
+the ungated tree, fed from two levels above that leaf. The registers around
+the filter SRAMs are all behind clock gates, so that leaf is 80 to 100 um
+away, and the strong buffer drives the wire. Timing is repaired after the
+tree, once the port budgets follow it. Hold repair keeps 8 ps of margin,
+and 20 ps more at the SRAM inputs, whose hold slack reads about 16 ps worse
+after extraction than at the tree. The hold buffers ``HB1xp67`` to
+``HB4xp67`` are allowed, since they give the most delay for their area.
+
+Top level
+~~~~~~~~~
+
+``clk`` enters at the lower-left corner. A trunk of three SLVT buffers runs
+up the left margin and along the spine's centre line to the root of an
+H-tree at the centre of the spine. The root drives two branch buffers, each
+branch the buffers at the centres of its two columns, and each column buffer
+three taps: one in the row facing each slice's ``clk`` pin and one for the
+spine. All twelve taps are at the same depth. The trunk and H-tree route on
+M6 and M7 with double spacing. Their width stays the least, because the
+width rules of M2 to M7 allow no width between that and five times it.
+Their buffers are SLVT, since the trunk and H-tree take over half of the
+insertion budget.
+
+Below each spine tap the registers are split into three groups: those that
+capture slice outputs, those that launch slice inputs, and the rest. Each
+group has its own buffer for plain registers and one for clock gates. The
+tree builder builds the tree below each of these and behind every clock
+gate. Each group, and the registers behind each clock gate, is then delayed
+by buffers of about 16 ps at the slow corner. Normal registers are brought
+to the arrival of the slices' registers, taken as the slice pin's arrival
+plus the middle of the shortest and longest clock paths in the slice's
+timing view. Registers that capture slice outputs stay early, and those
+that launch slice inputs go late, until every path between a slice and the
+spine has at least 32 ps of hold at the fast corner, which is 30 ps and
+2 ps for the routed wires. Delay that a whole column needs stands ahead of
+its spine tap. ``ring_clk`` gets a tree of its own from its port to the
+eight slice pins and the spine's ring registers.
+
+.. list-table:: Top-level clock tree, routed layout with extracted parasitics
+   :header-rows: 1
+
+   * - item
+     - slow
+     - fast
+   * - corner pin to slice ``clk`` pins
+     - 320 to 323 ps
+     - 214 to 216 ps
+   * - spread across slice taps (limit 25 ps)
+     - 3.1 ps
+     - 2.6 ps
+   * - spine registers
+     - 593 to 675 ps
+     - 347 to 389 ps
+   * - slice internal latency (timing view, clock paths)
+     - 263 to 420 ps
+     - 158 to 238 ps
+   * - worst hold, slice to spine and spine to slice
+     -
+     - 36.1 and 40.6 ps
+
+The insertion delay of the spine's registers is 675 ps against the limit
+of 600 ps, and the skew 105 ps against 100 ps, because the slice's own tree
+is 263 to 420 ps deep where 200 ps was planned. Both stand in
+``signoff/pending``.
 
 Scan
 ----

@@ -648,3 +648,14 @@ section Port budgets).
 Slices route signals on M1 to M5 and have their supply pins on M5. The top
 level routes to M7, with its pins on M6 at the left edge and on M7 at the
 top and bottom edges. M8 and M9 carry power only, fed from bumps on M9.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb125cb. The outline joins it: the slice is
+160.92 x 160.416 um (25,814 um2), which the routed slice fills to 54%, and
+the engine's die is 695.68 x 364.77 um (253,764 um2). A later change to the
+RTL needs a reason from a report, a review or a failing test. The known
+miss of the frozen RTL is the lookup rate of a single slice for lookups that
+write nothing (``+test=slice_rate``, 49 cycles for 32 lookups against 40),
+which leaves the specified throughput of the engine unaffected.

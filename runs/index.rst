@@ -60,6 +60,36 @@ decided something are beside this file.
      - not routed
      - die 678.40 x 356.67 um
      - this table
+   * - first routed slice, outline 156.6 x 156.624 um
+     - ``dcoh_slice``
+     - GDS
+     - 0 (worst slack +116.4)
+     - 0
+     - 1 endpoint, flow's report
+     - 536 at the first global route
+     - 0
+     - 57% of 23,852 um2
+     - First routed slice
+   * - routed slice, commit 1f991a2
+     - ``dcoh_slice``
+     - GDS, whole sign-off
+     - 0 (worst slack +36.7)
+     - 0
+     - -8.3 at one SRAM input
+     - 25 before detailed routing
+     - 0
+     - 54.31% of 25,290.5 um2
+     - Whole sign-off of the routed slice
+   * - routed top, commit 1d69cd5
+     - ``dcoh``
+     - GDS
+     - 0 (worst slack +33.5)
+     - 0
+     - +6.1
+     - 771 tracks, 102% at the tightest spot
+     - 0
+     - die 695.68 x 364.77 um
+     - Top-level clock tree and routing
    * - testbench and mutants
      - both
      - RTL
@@ -77,5 +107,5 @@ passed and none failed. The slice's function run ended SIGNOFF OPEN on its
 listed mutant survivors, the top's function run passed bench and mutants,
 and both early runs passed lock, sdc, constrained and exceptions.
 
-Nothing has been routed yet, so no clock tree, overflow, DRC or extracted
-timing figure exists.
+Overflow is that of global routing after repair, and DRC the detailed
+router's count at its end.

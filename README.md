@@ -9,11 +9,16 @@ eviction could break them. It is built for the ASAP7 kit at 850 MHz as a top
 level `dcoh` (spine logic) around eight hardened snoop-filter slices
 `dcoh_slice`, each with four 256x128 and one 256x64 SRAM.
 
-![The placed engine: eight slices around the spine](runs/top_placed.png)
+![The routed engine: eight slices around the spine](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock trees, routing, GDS and the sign-off runs of the layout are
-not done yet (see Status).
+The design is **not signed off**. Both levels are routed to GDS and have
+been through the sign-off command; the misses that remain are listed in
+`signoff/pending` with their figures (see Status).
+
+RTL freeze: the RTL of commit eb125cb is frozen, with the slice outline of
+160.92 x 160.416 um (25,814 um2), which gives the routed slice 54%
+utilization, and the engine's die of 695.68 x 364.77 um (253,764 um2).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
