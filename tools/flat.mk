@@ -1,0 +1,81 @@
+# Flat timing and clock figures in laypnr, one session for each corner and mode. The inputs
+# default to what the sign-off runs of both levels leave.
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= laypnr
+FLAT := build/flat
+FLAT_THREADS ?= 4
+
+FLAT_SIGNOFF ?= build/signoff
+FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/dcoh_slice/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/dcoh/layout/final.v
+FLAT_SLICE_SPEF_slow ?= $(FLAT_SIGNOFF)/dcoh_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_fast ?= $(FLAT_SIGNOFF)/dcoh_slice/parasitics/FF.spef
+FLAT_TOP_SPEF_slow ?= $(FLAT_SIGNOFF)/dcoh/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_SIGNOFF)/dcoh/parasitics/FF.spef
+FLAT_SDC_func ?= constraints/dcoh_func.sdc
+FLAT_SDC_shift ?= constraints/dcoh_shift.sdc
+FLAT_CORNERS ?= slow fast
+FLAT_MODES ?= func shift
+
+# propagated behind the trees, ideal for placed levels
+FLAT_CLOCKS ?= propagated
+
+# Each corner's Liberty as the slice's flow lists it: three threshold voltages and the
+# SRAMs. It is asked for in the recipe, since the flow's make exports every variable.
+FLAT_LIB_LIST_slow := SLOW_LIB_FILES
+FLAT_LIB_LIST_fast := FAST_LIB_FILES
+flat_libs = MAKEFLAGS= MAKEFILES= $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/slice/config.mk) \
+	print-$(FLAT_LIB_LIST_$(1)) | sed 's/^[^:]*: //'
+
+FLAT_INPUTS = $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(FLAT_SLICE_SPEF_$(corner)) $(FLAT_TOP_SPEF_$(corner)))
+
+# One session, then its summary or, if it wrote none, the end of its log:
+# $(call flat_session,SCRIPT,CORNER,MODE,OUT_DIR,SUMMARY)
+define flat_session
+FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_OUT=$(4) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC_$(3)) \
+  FLAT_LIBS="$$($(call flat_libs,$(2)))" SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  SLICE_SPEF=$(FLAT_SLICE_SPEF_$(2)) TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+  $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) $(1) > $(4)/$(5).log 2>&1 || status=1; \
+  if [ -s $(4)/$(5).txt ]; then cat $(4)/$(5).txt; else tail -n 20 $(4)/$(5).log; status=1; fi; echo;
+endef
+
+.PHONY: flat-timing clock-figures flat-timing-bad clock-figures-bad flat-timing-bad-fails clock-figures-bad-fails
+
+FLAT_TIMING_OUT ?= $(FLAT)/timing
+flat-timing: $(FLAT_INPUTS)
+	rm -rf $(FLAT_TIMING_OUT)
+	mkdir -p $(FLAT_TIMING_OUT)
+	@status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  $(call flat_session,flow/flat_timing.tcl,$(corner),$(mode),$(FLAT_TIMING_OUT),$(corner)-$(mode)))) exit $$status
+
+FLAT_CLOCKS_OUT ?= $(FLAT)/clocks
+clock-figures: $(FLAT_INPUTS)
+	rm -rf $(FLAT_CLOCKS_OUT)
+	mkdir -p $(FLAT_CLOCKS_OUT)
+	@status=0; $(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,flow/clock_report.tcl,$(corner),func,$(FLAT_CLOCKS_OUT),clock-$(corner))) exit $$status
+
+# The bad case: eight slices of a few registers each, with the clock of u_slice7 behind
+# eight more buffers. Both checks must fail on it, for the reasons listed.
+FLAT_BAD := FLAT_SLICE_NETLIST=tests/cases/clocks_bad/slice.v FLAT_TOP_NETLIST=tests/cases/clocks_bad/top.v \
+	FLAT_SLICE_SPEF_slow= FLAT_SLICE_SPEF_fast= FLAT_TOP_SPEF_slow= FLAT_TOP_SPEF_fast= \
+	FLAT_SDC_func=tests/cases/clocks_bad/skewed.sdc FLAT_CORNERS=slow FLAT_MODES=func FLAT_CLOCKS=propagated
+
+flat-timing-bad:
+	$(MAKE) --no-print-directory flat-timing $(FLAT_BAD) FLAT_TIMING_OUT=$(FLAT)/bad/timing
+
+clock-figures-bad:
+	$(MAKE) --no-print-directory clock-figures $(FLAT_BAD) FLAT_CLOCKS_OUT=$(FLAT)/bad/clocks
+
+flat-timing-bad-fails:
+	! $(MAKE) --no-print-directory flat-timing-bad
+	grep -E '^(hold|u_slice)' $(FLAT)/bad/timing/slow-func.txt | grep -E -- ' -[0-9]' | cut -d' ' -f1 \
+	  | diff - tests/cases/clocks_bad/expected_timing.txt
+	@echo "flat timing fails on the bad case as expected"
+
+clock-figures-bad-fails:
+	! $(MAKE) --no-print-directory clock-figures-bad
+	sed -n 's/^\(.*[a-z]\)  *[0-9.]* ps  limit .* FAIL .*/\1/p' $(FLAT)/bad/clocks/clock-slow.txt \
+	  | diff - tests/cases/clocks_bad/expected_clocks.txt
+	@echo "the clock figures fail on the bad case as expected"
