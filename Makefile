@@ -8,7 +8,8 @@ JOBS ?= 8
 CI_STEPS = lock function-slice function-top place-slice check-placed-slice check-floorplan equiv-slice early-slice \
 	place-top check-floorplan-top early-top xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
 	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
-	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails
+	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
+	flat-timing-bad-fails clock-figures-bad-fails
 
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp
@@ -17,7 +18,7 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command on each level (the slice
 # first), then the project's own checks on the routed levels. Outside CI.
-SIGNOFF_STEPS = signoff-slice signoff-top scan-shift-top slice-utilization \
+SIGNOFF_STEPS = signoff-slice signoff-top flat-timing clock-figures scan-shift-top slice-utilization \
 	channel-widths hold-buffer-share slvt-share count-cells ir-drop-sum xcheck
 
 signoff:
@@ -60,4 +61,5 @@ model:
 include flow.mk
 include flow_top.mk
 include tools/xcheck.mk
+include tools/flat.mk
 
