@@ -9,6 +9,18 @@ source $::env(LEVEL_SDC)
 set ::clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 source $hooks/clock_report.tcl
 
+# Every port keeps its own buffer, which setup repair would otherwise take out where a
+# port feeds a scan chain directly.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach pin [$net getITerms] {
+    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} { lappend port_buffers [$pin getInst] }
+  }
+}
+set_dont_touch [get_cells [lmap inst $port_buffers { $inst getName }]]
+
 # Hold is repaired on the global routes, whose estimates are closer to the final wires.
 estimate_parasitics -placement
 repair_timing_helper -setup
