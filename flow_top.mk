@@ -17,8 +17,7 @@ $(TOP)/cts.sum: $(TOP_CTS_INPUTS) FORCE
 	$(checksum)
 
 $(TOP)/def/4_cts.def: $(TOP)/cts.sum
-	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/4_* \
-	  $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_RESULTS)/route.guide
+	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/4_*
 	$(call top_layout,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts)
 	$(foreach stage,3_4_place_resized 3_5_place_dp 4_1_cts 4_cts,$(call save_stage,$(TOP_RESULTS),$(stage),$(TOP)/def)$(newline))
 

@@ -9,19 +9,35 @@ source $::env(LEVEL_SDC)
 set ::clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 source $hooks/clock_report.tcl
 
-# Every port keeps its own buffer, which setup repair would otherwise take out where a
-# port feeds a scan chain directly.
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach pin [$net getITerms] {
-    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} { lappend port_buffers [$pin getInst] }
-  }
-}
-set_dont_touch [get_cells [lmap inst $port_buffers { $inst getName }]]
-
 # Hold is repaired on the global routes, whose estimates are closer to the final wires.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Setup repair can put an inverter in place of an input port's own buffer. Such a port gets
+# a buffer again, since every port must meet a buffer first.
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set outer [$bterm getNet]
+  if {$outer eq "NULL" || [$outer getSigType] eq "CLOCK"} continue
+  set pins [$outer getITerms]
+  if {![llength $pins]} continue
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+  if {[lsearch -exact [lmap pin $pins { [[$pin getInst] getMaster] isBlock }] 1] >= 0} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_master "port_buffer_$name"]
+  set inner [odb::dbNet_create $block "port_buffer_${name}_net"]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $inner
+  }
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "port buffer again: [$bterm getName]"
+}
+global_connect
 detailed_placement
