@@ -428,6 +428,88 @@ of 600 ps, and the skew 105 ps against 100 ps, because the slice's own tree
 is 263 to 420 ps deep where 200 ps was planned. Both stand in
 ``signoff/pending``.
 
+Flat timing
+-----------
+
+The sign-off runs time each level alone, and the top level sees a slice
+only through its Liberty view, so paths across a slice edge and the clock
+figures of the whole engine are taken from a flat run. The top-level
+netlist is linked with the slice netlist, each of the eight slices is
+annotated with the slice's extracted parasitics at its instance, and the
+top level with its own. Each corner and mode is timed in a session of its
+own with propagated clocks and the mode's constraints, which set the port
+budgets from the built tree. ``make flat-timing`` and ``make clock-figures``
+run it on the outputs of the sign-off runs of both levels. A run fails when
+a loaded net has no parasitics, when any setup or hold slack is negative,
+or when a figure is over its limit or cannot be measured.
+
+The top level's constraints end the reset and scan exceptions at the slice
+pins, and the slice's constraints make the resets' paths to its clock gates
+false while ``scan_mode`` is 0. A flat netlist has no path end at a slice
+pin, so the flat run sets the same exceptions through those pins. The SRAMs
+carry their 10% derate, as in the slice.
+
+For each corner and mode the run lists the setup and hold WNS, TNS and
+number of failing endpoints, the hold slack of every path across each
+slice's edge in both directions with the other end named, and every ring
+segment, from the spine's ring registers to ``u_slice0``, from slice to
+slice in ring order and from ``u_slice4`` to ``ring_out``. The clock
+figures are taken at both corners from the ``clk`` pin at the lower-left
+corner. The insertion delay is the latest late arrival at any register or
+SRAM clock pin. Skew is the spread of the arrivals over every register and
+SRAM on ``clk``, each taken midway between its early and late arrival. The
+tap spread is the same spread over the eight slice ``clk`` pins.
+
+.. list-table:: Flat timing, routed levels of commit e1c3b59 with the flow's extracted parasitics (ps)
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+     - worst hold across a slice edge, in and out
+     - worst ring segment hold
+   * - slow, func
+     - 5.8
+     - 24.3
+     - 68.3 and 103.1
+     - 190.4
+   * - slow, shift
+     - 1,974.3
+     - 24.3
+     - 68.3 and 103.1
+     - 190.4
+   * - fast, func
+     - 187.0
+     - 7.2
+     - 30.2 and 36.4
+     - 97.0
+   * - fast, shift
+     - 2,396.4
+     - 7.2
+     - 30.2 and 36.4
+     - 97.0
+
+.. list-table:: Clock figures, same run (ps)
+   :header-rows: 1
+
+   * - corner
+     - insertion delay (limit 600)
+     - skew (limit 100)
+     - tap spread (limit 25)
+   * - slow
+     - 773.0
+     - 141.9
+     - 7.5
+   * - fast
+     - 541.5
+     - 120.0
+     - 6.6
+
+No path fails in either mode at either corner. The insertion delay and the
+skew miss their limits: the slice taps are reached at about 344 ps at the
+slow corner, the slice's own tree adds up to about 400 ps, and the filter
+SRAMs are clocked about 50 ps after the registers around them.
+
 Scan
 ----
 

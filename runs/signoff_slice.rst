@@ -1,6 +1,9 @@
 Whole sign-off of the routed slice
 ==================================
 
+First run
+---------
+
 ``signoff run signoff/dcoh_slice.toml --record`` on the routed slice of
 commit 1f991a2 (all groups, both modes, slow, typical and fast corners).
 25 checks passed and two failed. The figures of this run were written to
@@ -60,3 +63,48 @@ plain multiplexer.
      - 29.6 mW, 25.9 mW of it in the SRAMs
    * - static drop
      - 0.414% (VSS), 0.367% (VDD)
+
+Second run
+----------
+
+The slice was routed again with the extra hold margin at the SRAMs (commit
+393453d), and the feed points of the drop analysis were set from the
+top-level floorplan of the grown slice. ``signoff run
+signoff/dcoh_slice.toml --record`` then gave SIGNOFF OPEN: 27 checks passed,
+and the only failure is the reset crossing listed in ``signoff/pending``.
+These figures are the ones in ``runs/signoff.csv``.
+
+::
+
+    PASS  slack        39 of 39 items passed
+    PASS  ir           drop/VDD 0.33043 %, drop/VSS 0.39786 % (at most 1)
+    PASS  goals        die_area_um2 25814 (at most 25814), utilisation_pct 54.367
+    SIGNOFF OPEN dcoh_slice (not signed off): 27 passed; open: crossings
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - worst setup slack, slow corner
+     - +36.7 ps
+     - +89.0 ps
+   * - worst hold slack, fast corner
+     - -8.3 ps
+     - +6.8 ps
+   * - cells placed, cell area
+     - 44,480, 7,317.8 um2
+     - 44,642, 7,331.7 um2
+   * - utilization
+     - 54.31%
+     - 54.37%
+   * - static drop, worst rail
+     - 0.414%, at feed points of the old floorplan
+     - 0.398%
+   * - power, workload at the typical corner
+     - 29.6 mW
+     - 29.6 mW
+   * - clock latency, skew, port skew
+     - 328, 51, 26 ps
+     - 329, 51, 25 ps
