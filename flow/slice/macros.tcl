@@ -23,7 +23,9 @@ set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 set channel 20.0
 set pair [expr {2 * $sram_width + $channel}]
-set y [expr {$top - $sram_height}]
+# place_macro moves a macro up onto the M4 track grid (0.048 um), so the row of SRAMs
+# starts on the grid line below the core's top less their height
+set y [expr {0.048 * floor(($top - $sram_height) / 0.048 + 1e-6)}]
 foreach inst $filters x [list $left [expr {$left + $sram_width + $channel}] \
     [expr {$right - $pair}] [expr {$right - $sram_width}]] orient {MY R0 MY R0} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
