@@ -314,13 +314,46 @@ Six flops of each slice and ten of the spine are not scan flops. They are
 the first and second stages of the reset synchronizers, which have an
 asynchronous reset that no ASAP7 scan flop has.
 
+Flat timing and clock figures
+-----------------------------
+
+``make flat-timing`` and ``make clock-figures`` (``tools/flat.mk``) time the
+whole engine flat and measure insertion delay, skew and tap spread from the
+corner pin, as Physical design describes. Each fails on the bad case in
+``tests/cases/clocks_bad`` (``make flat-timing-bad-fails``,
+``make clock-figures-bad-fails``, both in CI).
+
+Results on the routed levels
+----------------------------
+
+.. list-table:: Own checks on the routed levels of commit e1c3b59
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make slice-utilization``
+     - pass, 54.37%
+   * - ``make channel-widths``
+     - pass, 11.880 um, spine 41.544 um, left margin 8.208 um
+   * - ``make hold-buffer-share``
+     - pass, slice 8.26%, top 8.10%
+   * - ``make slvt-share``
+     - pass, engine 1.4%
+   * - ``make count-cells``
+     - pass, 390,734 cells and 40 macros
+   * - ``make scan-shift-top`` on the routed netlists
+     - pass, nine chains, 200 of 200 bits on each
+   * - ``make flat-timing``
+     - pass at both corners in both modes
+   * - ``make clock-figures``
+     - fails: insertion delay 773.0 ps and skew 141.9 ps at the slow corner,
+       skew 120.0 ps at the fast corner; tap spread 7.5 and 6.6 ps
+   * - ``make ir-drop-sum``
+     - fails: 4.25% on VSS and 3.26% on VDD (slice 0.398% and 0.330%, top 3.849% and 2.926%)
+
 Not checked
 -----------
 
-No level is routed, so utilization, channels and hold buffers have been
-measured on placed DEFs alone, and the hold-buffer share has nothing to
-measure until hold repair runs. The cell count and the SLVT share rest on
-synthesized netlists until the final ones exist. The IR drop sum has not
-run. The scan shift runs without cell delays, so it shows the order and
-polarity of the chains but not their hold margins. No check is made with a
+The scan shift runs without cell delays, so it shows the order and polarity
+of the chains but not their hold margins. No own check is made with a
 random start state, with a reset of one domain alone, or with cell delays.

@@ -90,6 +90,26 @@ decided something are beside this file.
      - 0
      - die 695.68 x 364.77 um
      - Top-level clock tree and routing
+   * - routed slice, commit 393453d
+     - ``dcoh_slice``
+     - GDS, whole sign-off, SIGNOFF OPEN
+     - 0 (worst slack +89.0)
+     - 0
+     - +6.8
+     - 25 before detailed routing
+     - 0
+     - 54.37% of 25,290.5 um2
+     - Whole sign-off of the routed slice
+   * - routed top, commit e1c3b59
+     - ``dcoh``
+     - GDS, whole sign-off
+     - 0 (worst slack +38.4, flow's report)
+     - 0
+     - met at every corner
+     - not recorded
+     - 0
+     - die 695.68 x 364.77 um
+     - Whole sign-off of the routed top level
    * - testbench and mutants
      - both
      - RTL

@@ -23,35 +23,42 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`). SRAM
-timing rests on a typical-only model, so every timing figure is an
-estimate.
+timing and power rest on a typical-only model and the specification's
+power estimates, so every figure that involves the SRAMs is an estimate.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| main clock, slow corner, setup | 1.176 ns | slice +38.4 ps, spine +57.0 ps worst slack at global placement, ideal clocks | `runs/index.rst`, placement of commit 4b9c133 |
-| hold at the fast corner | met | slice -4.5 ps, spine +17.5 ps at placement, no hold repair yet | same |
-| throughput | at least 2.0 requests per cycle | 2.000 | testbench `+test=workload`, `runs/bench.rst`, commit 857dc93 |
+| main clock, setup, flat across both levels | 1.176 ns, slow corner | +5.8 ps worst slack (func), no failing endpoint | `make flat-timing` on the routed levels of commit e1c3b59 |
+| hold, flat across both levels | met at the fast corner | +7.2 ps worst; slice edges +30.2 ps and more; ring hops +97.0 ps and more | same |
+| hold, each level alone (sign-off command) | met | slice +6.8 ps; top met at every corner in both modes | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
+| throughput | at least 2.0 requests per cycle | 2.000 | testbench `+test=workload`, `runs/bench.rst` |
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | `+test=backinv`, same |
 | host request to ordered request | at most 12 cycles | 12 | `+test=latency`, same |
-| tracker depth (24 entries) | above the workload's peak with a margin | peak 15 | `+test=workload`, same |
-| slice utilization | 54% | 53.8% at placement | `make check-floorplan` |
-| channels between slices | at most 12 um | 11.88 um | `doc/physical.rst` |
-| SLVT share | at most 35% of cells | 1.0% | `make count-cells` |
-| cells, macros | about 224,000, 40 | 273,713 cells, 40 macros | `make count-cells`, commit 4b9c133 |
-| insertion delay, skew, tap spread | 600 ps, 100 ps, 25 ps | not built | |
-| hold-buffer share | at most 10% of cell area per level | not built | |
-| static IR drop | 3% per rail (2.0% top, 1.0% slice) | not run | |
+| one lookup per cycle per slice | 1 per cycle | 32 lookups in 49 cycles for lookups that write nothing (miss, listed) | `+test=slice_rate`, `doc/bench.rst` |
+| slice utilization | 54% | 54.37% of 25,290.5 um2 | sign-off run of the slice, `make slice-utilization` |
+| channels between slices | at most 12 um | 11.88 um | `make channel-widths` |
+| insertion delay from the corner pin | at most 600 ps | 773.0 ps slow, 541.5 ps fast (miss, listed) | `make clock-figures`, commit e1c3b59 |
+| skew | at most 100 ps | 141.9 ps slow, 120.0 ps fast (miss, listed) | same |
+| arrival spread across slice taps | at most 25 ps at both corners | 7.5 ps slow, 6.6 ps fast | same |
+| hold buffers | at most 10% of cell area per level | slice 8.26%, top 8.10% | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | 1.4% of the engine | `make slvt-share` |
+| cells, macros | about 224,000, 40 | 390,734 cells after routing (274,617 after synthesis), 40 macros | `make count-cells` |
+| static IR drop | 3% per rail (2.0% top, 1.0% slice) | slice 0.398%, top 3.85% (VSS) and 2.93% (VDD), sum 4.25% (miss, listed) | sign-off runs, `make ir-drop-sum` |
 
 ## Status
 
-Closed: the interface specification, the protocol models, the RTL of both
-levels, the testbench and reference model, constraints in both modes, the
-flow through global placement at both levels with scan chains stitched, and
-the checks that CI runs on every landing.
-
-Open, with their figures in `signoff/pending`: the clock trees (the
-scripted H-tree), hold repair, routing, GDS, extracted flat timing, power
-and IR drop, and every sign-off check that needs a routed layout.
+Both levels are routed to GDS. The slice's whole sign-off run ends SIGNOFF
+OPEN, with one listed item. The top's run failed the reset crossing, nine
+slice scan inputs in the equivalence checks and the static drop, each
+listed; its drc, mutants and levels checks had not finished when this was
+written (`runs/signoff_top.rst`). The misses, each with its figure and
+cause, stand in `signoff/pending`: the clock insertion delay
+and skew (the slice's own tree is about twice as deep as planned), the
+top level's static drop (over its 2.0% share at the slice pins), the
+reset-crossing structure that synthesis made of the ring reset
+synchronizer's scan bypass, and the lookup rate of one slice for lookups
+that write nothing. `make signoff` rebuilds every level from a clean
+checkout and runs the sign-off command and the project's own checks.
 
 ## Building and testing
 
@@ -60,16 +67,18 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the sign-off command's lock, design and
-bench checks at both levels, synthesis and placement of the slice and the
+bench, mutant and coverage checks at both levels, synthesis and placement of the slice and the
 top through global placement, the placed-design and floorplan checks, the
 equivalence of the placed slice netlist with the RTL, the early sign-off
 check of each level's constraints, the four-state check after reset, the
 scan shift through every slice chain, and the cell count. Each check that
 the project writes has a bad input on which it is seen to fail.
 
-Other targets: `make synth-slice`, `make place-slice`, `make synth-top`,
-`make place-top`, `make pictures`, and `make model` (the protocol models,
-outside CI).
+Other targets: `make signoff` (every level to GDS, the sign-off command on
+each level and the own checks, outside CI), `make route-slice`,
+`make views-slice`, `make final-top`, `make flat-timing`,
+`make clock-figures`, `make pictures`, and `make model` (the protocol
+models, outside CI).
 
 The project needs the machine's tools: OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), OpenROAD, Verilator, Python 3, and the team's
