@@ -127,5 +127,8 @@ passed and none failed. The slice's function run ended SIGNOFF OPEN on its
 listed mutant survivors, the top's function run passed bench and mutants,
 and both early runs passed lock, sdc, constrained and exceptions.
 
-Overflow is that of global routing after repair, and DRC the detailed
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+of each level and is written by the sign-off command's ``--record``
+option, which later runs compare against. Overflow is that of global
+routing after repair, and DRC the detailed
 router's count at its end.
