@@ -44,5 +44,6 @@ and every slice draws its current through M6 straps of 0.288 um every
 VSS against the 3% per rail. The grid above the slices, the bump pitch and
 the split between the levels are the next work.
 
-Not finished when this record was written: the drc, mutants, levels,
-goals and record checks of this run.
+The mutants check passed. Not finished when this record was written: the
+drc, levels, goals and record checks of this run, so ``runs/signoff.csv``
+holds no row of the top level yet.

@@ -50,7 +50,7 @@ power estimates, so every figure that involves the SRAMs is an estimate.
 Both levels are routed to GDS. The slice's whole sign-off run ends SIGNOFF
 OPEN, with one listed item. The top's run failed the reset crossing, nine
 slice scan inputs in the equivalence checks and the static drop, each
-listed; its drc, mutants and levels checks had not finished when this was
+listed; its mutants check passed, and its drc and levels checks had not finished when this was
 written (`runs/signoff_top.rst`). The misses, each with its figure and
 cause, stand in `signoff/pending`: the clock insertion delay
 and skew (the slice's own tree is about twice as deep as planned), the
