@@ -461,20 +461,20 @@ measured.
      - basis
    * - corner pin to every slice ``clk`` pin
      - 330
-     - the flat run of commit e1c3b59 read 344 ps, of which 32 ps were
-       delay ahead of the slice taps that the new spine trees need no
-       longer; the run over the slice to the centre pin adds about 9 ps
+     - release 1.0 read 330.4 ps late (310.7 to 314.7 ps midway between
+       early and late) on the sign-off extraction, and the trunk and H-tree
+       stay as they were
    * - slice ``clk`` pin to every register and SRAM clock pin
-     - 225
-     - the tree with copied gates and LVT buffers (240 to 262 ps at the
-       tree), less the edge pin's run to the middle of the sinks, about
-       60 ps, with 5% of derate and 4% for routing
+     - 240
+     - the slice's tree in SLVT buffers and gates: 160.9 to 209.3 ps in the
+       slice alone without derate, 239 ps late in the flat run of its trial
+       (in LVT 196.6 to 243.1 ps and 276 ps)
    * - spine launch registers beyond the slices' latest register
      - 10
      - registers clocked late for hold across the slice edge
    * - insertion delay
-     - 565
-     - limit 600, the three lines above
+     - 580
+     - limit 600 less a margin of 20 ps, the three lines above
    * - spread across the eight slice ``clk`` pins
      - 10
      - limit 25
@@ -488,6 +488,14 @@ measured.
      - 90
      - limit 100, the tap spread, the spread inside a slice and both
        allowances of the boundary groups
+
+Release 1.0 missed the insertion delay by 6 ps (606.0 ps), because the
+slice's tree in LVT took 276 ps late where 225 ps had been budgeted. The
+margin of 20 ps is kept because that miss came from the 1,060 cells that
+the six-entry queues added to each slice. The basis figures of the trials
+come from tree-stage runs on the placements of commit faab634, routed and
+taken through the flow's extraction, whose insertion delay read 8.5 ps less
+than the sign-off extraction on the same layouts (597.5 against 606.0 ps).
 
 Skew is the spread of the arrivals of every register and SRAM of both
 levels, each taken midway between its early and late arrival. Its budget
@@ -529,12 +537,12 @@ every cluster after the first. The span keeps a cluster from reaching
 around an SRAM, whose far side a gate at the cluster's middle would reach
 only through buffers of its own. A copy takes the gate's clock, enable and
 test enable, stands at the register nearest the middle of its cluster and
-drives it. Every gate becomes an ``ICGx4`` LVT cell. The routed slice of
+drives it. Every gate becomes an ``ICGx4`` SLVT cell. The routed slice of
 commit 7edff60 holds 443 copies besides the gates of the RTL, and the spine
 190 (run record Cell count).
 
 The tree builder then builds one tree from the pin to the gates and the
-ungated registers, with the LVT buffers ``BUFx4f`` to ``BUFx16f``. Its nets
+ungated registers, with the SLVT buffers ``BUFx4f`` to ``BUFx16f``. Its nets
 above the leaves route on M4 and M5 with double spacing, which keeps the
 shared part of the tree away from the data wires. Clock wires are estimated
 at the resistance of M5.
@@ -542,7 +550,7 @@ at the resistance of M5.
 The five SRAMs are sinks of the same tree. Their clock pins leave the net
 while the tree is built, since the builder would otherwise give them a
 macro tree of their own, clocked well before the registers. Each SRAM then
-gets a ``BUFx4f`` LVT buffer beside its clock pin, fed from the ungated net
+gets a ``BUFx4f`` SLVT buffer beside its clock pin, fed from the ungated net
 near it whose arrival, with that buffer, comes nearest the mean arrival of
 the registers. With the gates at their registers such a net passes within
 a few microns of every SRAM, where the old tree's nearest ungated leaf stood
@@ -579,6 +587,32 @@ tree builder at the slow corner without the derate).
      - 240 to 262
      - 3,886
 
+The SLVT tree was chosen on the placement of commit faab634 with the
+six-entry queues. These figures are register arrivals in the routed slice
+alone, with the flow's extraction, at the slow corner without the derate.
+
+.. list-table:: Slice tree variants, routed (ps)
+   :header-rows: 1
+
+   * - tree
+     - register arrivals
+     - latest sinks
+   * - LVT buffers and gates, as in release 1.0
+     - 196.6 to 243.1
+     - ``u_lookup.u_raw``, a gate copy and a ``BUFx6f`` after it
+   * - SLVT buffers, LVT gates
+     - 156.3 to 228.0
+     - ``u_lookup.u_decoded_s4``, a 45 ps wire behind a gate copy's buffer
+   * - SLVT buffers and gates
+     - 160.9 to 209.3
+     - ``u_lookup.u_raw``, as in LVT
+   * - SLVT buffers, LVT gates, no buffer behind the gates
+     - 145.5 to 235.8
+     - ``u_write_buffer`` rows, one copy on a 39 fF net with 277 ps of slew
+   * - SLVT buffers and gates, no buffer behind the gates
+     - 137.8 to 220.0
+     - the same copy, 272 ps of slew
+
 Top level
 ~~~~~~~~~
 
@@ -589,8 +623,9 @@ branch the buffers at the centres of its two columns, and each column buffer
 three taps: one in the spine's row at the pin edge of each slice, straight
 across from the slice's ``clk`` pin, and one for the spine. All twelve taps
 are at the same depth. The trunk and H-tree route on M6 and M7 with double
-spacing. Their width stays the least, because the width rules of M2 to M7
-allow no width between that and five times it. Their buffers are SLVT,
+spacing. Their width stays the least. The width rules of M2 to M7 allow
+no width between that and five times it, and the wide wire was tried
+(below). Their buffers are SLVT,
 since the trunk and H-tree take over half of the insertion budget. Each
 slice tap drives a wire on M7 with double spacing over the slice, between
 the M7 straps, down to the pin at the slice's centre.
@@ -606,6 +641,25 @@ corner, up the middle of the margin's rows (x = 3.64 um) to the spine's
 centre line and along it to the root, 525 um in all, so it has three
 stages of 175 um. The routed stages of commit e1c3b59 took 48 to 56 ps
 each. The other stages of the H-tree are set by the column pitch.
+
+At five times the least width, 0.16 um with 0.072 um of spacing, a wire
+blocks five tracks of M6 or M7 where the double-spaced wire blocks three.
+In a trial on the placement of commit faab634 the router drew the trunk and
+H-tree at that width with no violation, and the flow's extraction, which
+uses the same rules as the sign-off extraction, modelled the width: the
+175 um net after ``clk_trunk_1`` read 608 ohm and 27.3 fF where the least
+width reads 2,368 ohm and 16.7 fF. That is 3.5 ohm/um and 0.156 fF/um, so
+r c falls from 1.29e-3 to 0.54e-3 ps/um². With t = 24 ps the stage of
+least delay grows from about 220 um (175 um from the estimate's layer
+values above) to about 340 um. Counting the buffer's
+drive of about 0.31 ps/fF into the wire's capacitance, the delay falls from
+about 0.25 to about 0.19 ps/um, so the 525 um trunk in two stages would
+take about 30 ps less. In the trial the taps of columns 2 and 3 came 26 ps
+earlier, while those of columns 0 and 1 did not move: the net after
+``clk_branch_0`` read 2,851 ohm against 2,450 ohm at the least width, so
+the left half's branch was not drawn wide over its length. The tap spread
+became 27.0 ps, over the limit of 25 ps, and the insertion delay 589.8 ps.
+The least width is kept for this release (section Choices).
 
 The script finds the slices by their master and their ``clk`` pins on the
 clock net, takes the columns from the pins' x and the spine's centre line
@@ -704,8 +758,8 @@ Choices
        inside the slice's spread.
    * - stronger clock buffers, clock wires on M4 and M5 with double spacing
      - yes
-     - LVT buffers alone took 60 to 95 ps off the slice's tree. SLVT is kept
-       for the top level, where the slice's budget of 225 ps needs none. Double
+     - LVT buffers alone took 60 to 95 ps off the slice's tree, and SLVT
+       another 34 ps (below). Double
        spacing is given to the nets above the leaves only, a few hundred
        nets, so the slice's routing keeps its tracks.
    * - slice ``clk`` pin at the centre of its sinks on M5, fed over the
@@ -720,6 +774,45 @@ Choices
      - The least delay per micron is at about 175 um, which is the spacing
        the trunk already had. The slow corner gains nothing from more or
        fewer buffers there.
+   * - SLVT buffers and gates in the slice's tree
+     - yes
+     - The slice's tree ends 33.8 ps sooner (209.3 against 243.1 ps in the
+       slice alone). In the flat trial on the flow's extraction the
+       insertion delay fell from 597.5 to 556.1 ps at the slow corner and
+       from 425.5 to 403.4 ps at the fast one, skew stayed at 61.9 and
+       61.2 ps, the tap spread fell from 4.7 to 3.6 ps, and the hold
+       buffers fell from 3.13% to 3.07% of the slice's cell area and from
+       2.32% to 1.97% of the top level's. The worst hold across a slice
+       edge at the fast corner fell from 27.9 to 26.2 ps and on the ring
+       segments from 94.2 to 92.4 ps. The boundary is balanced in pads of
+       about 16 ps against 32 ps of hold at global route, so a change of
+       the trees moves it by a few picoseconds either way.
+   * - gate copies that drive their clusters with no buffer behind them
+     - no
+     - The tree builder already counts the delay behind each gate when it
+       balances the tree, so a gate leaves the tree where its arrival fits.
+       Without buffers behind the gates the slice's latest register came at
+       220.0 ps against 209.3, because one copy drove 12 registers over a
+       40 fF net with 272 ps of slew, far above the limit on clock pins.
+   * - one level fewer in the H-tree
+     - no
+     - Without the column buffers the insertion delay fell by 6.3 ps and the
+       tap spread rose to 10.8 ps. Without the slice taps it fell by 10.6 ps,
+       but the column buffer then drives both the slices and the spine's
+       tap, so delay put ahead of the slices for balance delays the spine
+       too. With the SLVT slice tree the balance added ten pads there and
+       the taps came at 653 to 663 ps. Trials on the placements of commit
+       faab634.
+   * - trunk and H-tree on 0.16 um wires
+     - no
+     - About 30 ps less on the trunk by derivation, and 26 ps less at half
+       of the taps in the trial, but the other half did not gain and the
+       tap spread rose to 27.0 ps (section Top level). This needs the left
+       branch drawn wide over its length, and the budget is met without it.
+   * - SLVT buffers and gates in the spine's trees
+     - no
+     - With the SLVT slice tree the skew rose from 61.9 to 81.5 ps and the
+       latest sink became a spine register at 582.0 ps.
 
 Flat timing
 -----------
