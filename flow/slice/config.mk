@@ -49,14 +49,14 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
-# Clock tree, in LVT buffers. Every clock gate is copied to clusters of its registers and
-# made an ICGx4, which drives a cluster alone. Timing is repaired in the post-tree hook once
-# the port budgets follow the tree.
-export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# Clock tree, in SLVT buffers and gates, since the slice's tree in LVT took 243 ps of the
+# 600 ps insertion delay. Every clock gate is copied to clusters of its registers and made
+# an ICGx4. Timing is repaired in the post-tree hook once the port budgets follow the tree.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_CLUSTER = 24
 export CLOCK_GATE_SPAN = 30
-export CLOCK_SRAM_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_SRAM_CELL = BUFx4f_ASAP7_75t_SL
 export CLOCK_ROUTING_LAYERS = M4-M5
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_post.tcl
