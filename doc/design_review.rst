@@ -1,12 +1,17 @@
 Design review
 =============
 
-The architecture was reviewed twice by reviewers who worked concrete cases
-through it, and the clock tree once more when it was redesigned. Every
-finding below was shown with a failing case. R1 to R11 come from the first
-review, C1 to C6 from the second and T1 to T3 from the review of the clock
-tree. The fixes are part of Design specification, Interface specification
-and Physical design.
+The architecture was reviewed twice, and the clock tree once more when it
+was redesigned. A fourth review took the changes made after those: the
+slice's six-entry output queues and the two rules of S1 that came with them
+(commit e7ee291), the wrapped scan bypass of the reset synchronizers
+(commits 54d9f64 and 24d44f6) and the order of the top level's scan chains
+(commit 0642355). Each review worked concrete cases through the design, and
+every finding below was shown with a failing case. R1 to R11 come from the
+first review, C1 to C6 from the second, T1 to T3 from the review of the
+clock tree, and Q1, B1 and B2 from the fourth. The fixes are part of Design
+specification, Interface specification and Physical design, except where a
+row says that its fix is not made.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +198,124 @@ and Physical design.
        in the top level's share. Physical design and the plan say so.
      - ``make flat-timing`` (hold across every slice edge),
        ``make hold-buffer-share``
+   * - Q1
+     - Slice 5 holds eight flip requests. Slot 0 asks for a page of bias
+       set S while a flip to device bias of another page of S waits about
+       200 cycles for its BIRsps, and slots 1 to 7 ask for pages of idle
+       sets, which start soon after. A host read of a device-bias page in
+       an idle set that reaches S5 while all eight are held waits for the
+       start of slot 0, more than 200 cycles, although other slots were
+       free long before. Slot 0 is also the first free slot to be taken
+       again, so the flip request that such a read must outlast is often
+       the youngest. The testbench's rule of a grant within 100 cycles for
+       a read of an idle set, while other flip requests of its slice wait
+       for their sets (Testbench, section Rules of the model), then fails.
+     - low
+     - Not made. A request that finds every slot held should wait for the
+       next start of any slot, as a pending wait whose target every bit of
+       ``pending_release`` releases (``dcoh_slice_update``,
+       ``dcoh_tracker``). Each waiting request then replays once for each
+       start, not in every cycle, so S1 stays free for the flips.
+     - none yet. It needs a ``+test=latency`` case with all eight slots of
+       one slice held and slot 0 behind a flip of its set with BIRsps at
+       200 cycles. Reasoned through, not run.
+   * - B1
+     - ``rst_n`` falls 150 ps before an edge of ``clk``. The only path from
+       it to the readies and valids of the data ports runs through the
+       clear of a port synchronizer (``u_host_reset_sync``,
+       ``u_dev_reset_sync``, ``u_mem_reset_sync`` and each slice's
+       ``u_port_reset``) and the bypass's ``A2`` term. The timer does not
+       trace clear arcs, and since commit 24d44f6 no exception or bound
+       names the path, so nothing times it. From the left-edge pin to the
+       device and memory ports it spans several hundred microns, so
+       ``dev_req_ready`` can still be 1 at that edge. The request
+       transfers and the reset then clears it, while the device fabric,
+       which is not reset with ``rst_n``, waits for its completion. The
+       interface says that no transfer happens from the falling edge on.
+     - medium
+     - Not made. The flat run should time the path with clear arcs
+       enabled (``sta_preset_clear_arcs_enabled``) against a bound from
+       ``rst_n`` to every ready and valid port, and Interface
+       specification, section Resets, should give that bound as the lead
+       time that ``rst_n`` needs before an edge at which no transfer may
+       happen.
+     - none yet. The testbench samples the ports 1 ps after the falling
+       edge in a simulation without delays, which cannot show it.
+       Reasoned through, not run.
+   * - B2
+     - Commit 24d44f6 dropped the false paths from the resets to clock-gate
+       enables and to outputs at both levels, since no path remained and
+       the early runs' exceptions check failed on them.
+       ``flow/flat_timing.tcl`` still makes the resets' paths to
+       ``u_slice*/*/ENA`` false in the functional mode, as the slice's own
+       constraints were said to do, and Physical design said so too. The
+       flat run then keeps an exception that the check of either level
+       rejects, and it would hide a reset path to a clock gate that a
+       later netlist gained, while the slice's own run timed it.
+     - low
+     - Physical design now gives the exceptions that remain (sections
+       Slice, Port budgets, and Flat timing). Removing the false path and
+       its comment from ``flow/flat_timing.tcl`` is not made.
+     - the exceptions check of the sign-off command at each level; the
+       flat run has none
 
-The six-entry output queues and the two rules of S1 that came with them
-(commit e7ee291), the wrapped scan bypass of the reset synchronizers and
-the order of the top level's scan chains were changed after this table for
-a failing test or a failing check, and were not reviewed in this way.
+The fourth review worked the following cases through and found no other
+failure. Which of them ran in the simulator is said with each.
+
+The output queues were taken full, through credit return and through
+resets. With a memory port held, the ordered-request queue fills to six
+entries, every later request is allocated and deferred, and replays wait
+for room, so credits keep returning until the tracker is full and no lane
+waits on an output (run: ``+test=directed``, full trackers in every slice
+and 44 requests taken by slice 2 with its port held). Lookups that write
+nothing fill S2 to S5 with one entry at the head, and a write waits behind
+at most one lookup (run: ``+test=latency``, 32 lookups in 32 cycles, and
+``+test=models``, 20 writing requests in 23 cycles). The count of
+responses ahead of a BISnp still fits its three bits with six entries. A
+reset of ``rst_n`` alone or with ``ring_rst_n`` clears the queues
+synchronously after their valids have dropped, and ``ring_rst_n`` alone
+leaves them alone. A request held through either reset, or both, is taken
+at the first ready edge after the sweep (run: ``+test=resets`` in the
+sign-off command's bench). Only the random run with seed 2 resets the
+engine while outputs are slow, and no run resets it with an output queue
+known to be full, but the queues' reset does not depend on their fill.
+Run directly in the simulator, with a timescale of 1 ns and 1 ps,
+``+test=resets`` failed its own precondition that a BISnp be owed when
+``rst_n`` falls, so whether the run reaches that case depends on the
+simulator.
+
+The reset bypass was taken through each mode and each reset edge. With
+``scan_mode`` at 0 it passes the synchronizer's second stage alone, so
+assertion reaches the logic at once through the synchronizer's clear (B1
+covers its timing) and release comes two edges later on a clocked path that
+is timed at the functional period. With ``scan_mode`` at 1, in shift and in
+capture, each reset comes straight from its port and is bounded by one
+10 ns period. The synchronous resets act ahead of each flop's scan
+multiplexer, so a shift under an asserted reset still shifts. That was
+reasoned through, since the RTL has no chains and the gate-level shift
+check holds both resets released. The RTL run ``+test=resets`` shifts under
+both resets and then finds functional mode intact. The ``AO22`` has no
+consensus term, and repair feeds its ``A1`` and ``B1`` from different
+inverters of the ``scan_mode`` tree (run record Reset bypass and top-level
+chain order), so its output can pulse low when ``scan_mode`` changes while
+both resets are released. That happens only on entering or leaving test,
+when the flops hold no functional state and the engine must be reset before
+use in any case.
+
+The top level's scan chains were checked against the slice positions. Chain
+``n`` runs along the top row from slice 0 to slice 3, crosses to slice 4 at
+the left end of the bottom row, runs to slice 7, enters the spine beside
+it and ends at the scan ports on the left edge. The hop from slice 3's
+``scan_out`` (x about 609 um) to slice 4's ``scan_in`` (x about 88 um) is
+the longest, about 521 um along the spine and 41.5 um across it. On M6 or
+M7 it takes about 0.25 ns by the stage formula of Physical design (section
+Clocking, Top level) plus its driver, against about half of the 10 ns shift
+period from slice 3's lockup latch to the edge that captures in slice 4.
+The same latch gives the hop half a period of hold, 5 ns in shift and
+588 ps at the functional period, at both corners. The ring's order
+(0, 1, 2, 3, 7, 6, 5, 4) would shorten the crossing to about 45 um, but
+the chains would then end at the left end, and the spine's segment would
+have to run out and back, for about the same total length. The chains hold
+12,112 to 12,120 flops on ``clk`` and 860 on ``ring_clk`` (Integration
+notes, section Scan), so the eight chains on ``clk`` differ by at most 8
+flops. All of this was reasoned through, not run.

@@ -192,9 +192,10 @@ outside part gets 40% of that half. The ring gets 40% of its own period.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one
 period of its own clock and has no hold check. While ``scan_mode`` is 0
-they reach the logic only through the reset synchronizers, whose clear the
-timer does not trace, so their paths to register data pins and outputs
-through the synchronizers' scan bypass are false in that case. The slice's
+they reach the logic only through the clear of the reset synchronizers,
+which the timer does not trace, and ``scan_mode`` holds off the bypass term
+that reads the port. Their paths to register data pins are false in that
+case, and the timer finds no path to an output or a clock gate. The slice's
 Liberty views, one for each of the slow, fast and typical corners and each
 written in a session with that corner alone, leave out the port drivers,
 which the top level times itself. The timing model's least period of a
@@ -737,10 +738,11 @@ a loaded net has no parasitics, when any setup or hold slack is negative,
 or when a figure is over its limit or cannot be measured.
 
 The top level's constraints end the reset and scan exceptions at the slice
-pins, and the slice's constraints make the resets' paths to its clock gates
-false while ``scan_mode`` is 0. A flat netlist has no path end at a slice
-pin, so the flat run sets the same exceptions through those pins. The SRAMs
-carry their 10% derate, as in the slice.
+pins. A flat netlist has no path end at a slice pin, so the flat run sets
+the same exceptions through those pins. It also makes the resets' paths to
+the slices' clock gates false while ``scan_mode`` is 0, which neither
+level's constraints do any longer, since no such path is left (Design
+review, B2). The SRAMs carry their 10% derate, as in the slice.
 
 For each corner and mode the run lists the setup and hold WNS, TNS and
 number of failing endpoints, the hold slack of every path across each
