@@ -5,11 +5,12 @@ The architecture was reviewed twice, and the clock tree once more when it
 was redesigned. A fourth review took the changes made after those: the
 slice's six-entry output queues and the two rules of S1 that came with them
 (commit e7ee291), the wrapped scan bypass of the reset synchronizers
-(commits 54d9f64 and 24d44f6) and the order of the top level's scan chains
-(commit 0642355). Each review worked concrete cases through the design, and
-every finding below was shown with a failing case. R1 to R11 come from the
-first review, C1 to C6 from the second, T1 to T3 from the review of the
-clock tree, and Q1, B1 and B2 from the fourth. The fixes are part of Design
+(commits 54d9f64 and 24d44f6), the order of the top level's scan chains
+(commit 0642355) and the clock tree of release 1.1 (commits 1df87e7 and
+412edd5). Each review worked concrete cases through the design, and every
+finding below was shown with a failing case. R1 to R11 come from the first
+review, C1 to C6 from the second, T1 to T3 from the review of the clock
+tree, and Q1, B1 and B2 from the fourth. The fixes are part of Design
 specification, Interface specification and Physical design, except where a
 row says that its fix is not made.
 
@@ -220,18 +221,19 @@ row says that its fix is not made.
        one slice held and slot 0 behind a flip of its set with BIRsps at
        200 cycles. Reasoned through, not run.
    * - B1
-     - ``rst_n`` falls 150 ps before an edge of ``clk``. The only path from
-       it to the readies and valids of the data ports runs through the
-       clear of a port synchronizer (``u_host_reset_sync``,
+     - ``rst_n`` falls 150 ps before an edge of ``clk``. The only path
+       from it to the readies and valids of the data ports runs through
+       the clear of a port synchronizer (``u_host_reset_sync``,
        ``u_dev_reset_sync``, ``u_mem_reset_sync`` and each slice's
-       ``u_port_reset``) and the bypass's ``A2`` term. The timer does not
-       trace clear arcs, and since commit 24d44f6 no exception or bound
-       names the path, so nothing times it. From the left-edge pin to the
-       device and memory ports it spans several hundred microns, so
-       ``dev_req_ready`` can still be 1 at that edge. The request
-       transfers and the reset then clears it, while the device fabric,
-       which is not reset with ``rst_n``, waits for its completion. The
-       interface says that no transfer happens from the falling edge on.
+       ``u_port_reset``) and the bypass's ``A2`` term. The timer does
+       not trace clear arcs, and the constraints set no bound on the
+       path (until commit 24d44f6 they made it false), so nothing times
+       it. From the left-edge pin to the device and memory ports it
+       spans several hundred microns, so ``dev_req_ready`` can still be
+       1 at that edge. The request transfers and the reset then clears
+       it, while the device fabric, which is not reset with ``rst_n``,
+       waits for its completion. The interface says that no transfer
+       happens from the falling edge on.
      - medium
      - Not made. The flat run should time the path with clear arcs
        enabled (``sta_preset_clear_arcs_enabled``) against a bound from
@@ -270,19 +272,18 @@ waits on an output (run: ``+test=directed``, full trackers in every slice
 and 44 requests taken by slice 2 with its port held). Lookups that write
 nothing fill S2 to S5 with one entry at the head, and a write waits behind
 at most one lookup (run: ``+test=latency``, 32 lookups in 32 cycles, and
-``+test=models``, 20 writing requests in 23 cycles). The count of
-responses ahead of a BISnp still fits its three bits with six entries. A
-reset of ``rst_n`` alone or with ``ring_rst_n`` clears the queues
-synchronously after their valids have dropped, and ``ring_rst_n`` alone
-leaves them alone. A request held through either reset, or both, is taken
-at the first ready edge after the sweep (run: ``+test=resets`` in the
-sign-off command's bench). Only the random run with seed 2 resets the
-engine while outputs are slow, and no run resets it with an output queue
-known to be full, but the queues' reset does not depend on their fill.
-Run directly in the simulator, with a timescale of 1 ns and 1 ps,
-``+test=resets`` failed its own precondition that a BISnp be owed when
-``rst_n`` falls, so whether the run reaches that case depends on the
-simulator.
+``+test=models``, 20 writing requests in 23 cycles). The count of responses
+ahead of a BISnp still fits its three bits with six entries. A reset of
+``rst_n`` alone or with ``ring_rst_n`` clears the queues synchronously
+after their valids have dropped, and ``ring_rst_n`` alone leaves them
+alone. A request held through either reset, or both, is taken at the first
+ready edge after the sweep (run: ``+test=resets`` in the sign-off command's
+bench). Only the random run with seed 2 resets the engine while outputs are
+slow, and no run resets it with an output queue known to be full, but the
+queues' reset does not depend on their fill. Run directly in the simulator,
+with a timescale of 1 ns and 1 ps, ``+test=resets`` failed its own
+precondition that a BISnp be owed when ``rst_n`` falls, so whether the run
+reaches that case depends on the simulator.
 
 The reset bypass was taken through each mode and each reset edge. With
 ``scan_mode`` at 0 it passes the synchronizer's second stage alone, so
@@ -304,18 +305,54 @@ use in any case.
 
 The top level's scan chains were checked against the slice positions. Chain
 ``n`` runs along the top row from slice 0 to slice 3, crosses to slice 4 at
-the left end of the bottom row, runs to slice 7, enters the spine beside
-it and ends at the scan ports on the left edge. The hop from slice 3's
+the left end of the bottom row, runs to slice 7, enters the spine beside it
+and ends at the scan ports on the left edge. The hop from slice 3's
 ``scan_out`` (x about 609 um) to slice 4's ``scan_in`` (x about 88 um) is
 the longest, about 521 um along the spine and 41.5 um across it. On M6 or
 M7 it takes about 0.25 ns by the stage formula of Physical design (section
 Clocking, Top level) plus its driver, against about half of the 10 ns shift
 period from slice 3's lockup latch to the edge that captures in slice 4.
 The same latch gives the hop half a period of hold, 5 ns in shift and
-588 ps at the functional period, at both corners. The ring's order
-(0, 1, 2, 3, 7, 6, 5, 4) would shorten the crossing to about 45 um, but
-the chains would then end at the left end, and the spine's segment would
-have to run out and back, for about the same total length. The chains hold
-12,112 to 12,120 flops on ``clk`` and 860 on ``ring_clk`` (Integration
-notes, section Scan), so the eight chains on ``clk`` differ by at most 8
-flops. All of this was reasoned through, not run.
+588 ps at the functional period, at both corners. The ring's order (0, 1,
+2, 3, 7, 6, 5, 4) would shorten the crossing to about 45 um, but the chains
+would then end at the left end, and the spine's segment would have to run
+out and back, for about the same total length. The chains hold 12,112 to
+12,120 flops on ``clk`` and 860 on ``ring_clk`` (Integration notes, section
+Scan), so the eight chains on ``clk`` differ by at most 8 flops. All of
+this was reasoned through, not run.
+
+The clock tree of release 1.1 was taken through the tap spread and skew at
+both corners, hold across the slice edge at the fast corner, the wide wires
+and the budget, from the trial figures in Physical design (section
+Clocking), which come from the flow's extraction. The trunk and H-tree are
+unchanged, and the slice's tree changes only the load at each slice pin,
+alike for all eight, so the tap spread stays near the 4.0 and 3.7 ps of
+release 1.0 (3.6 ps in the trial, whose fast-corner spread is not given).
+Skew read 61.9 ps at the slow corner and 61.2 ps at the fast one. The
+slice's tree is now SLVT and the spine's trees LVT, which shrink by
+different factors, so meeting the budget at the slow corner no longer
+implies the fast corner. From the two trials, the LVT part shrinks to about
+0.70 of its slow-corner delay and the SLVT part to about 0.73, so at the
+fast corner the spine's registers arrive about 7 ps earlier against the
+slices' than at the slow corner. The trial's fast-corner figures include
+that shift, and hold across a slice edge read 26.2 ps at the fast corner.
+Release 1.0 read 25.8 ps there on the sign-off extraction where the LVT
+trial read 27.9 ps on the flow's, so about 24 ps are expected. The wide
+wires were not taken. The kit's M6 and M7 rules (a 0.064 um pitch and
+0.072 um of spacing above the least width) confirm that a 0.16 um wire
+blocks five tracks and a double-spaced wire three. The left half of the
+spine's centre line carries up to three clock wires side by side (the
+trunk's last stage, the root's left branch and the branch to column 1,
+between x = 175 and 259 um) beside the M6 strap that the grid places on
+that line. Drawn wide, they would take about 13 of the spine's 649 M6
+tracks there instead of 7, so the tracks do not explain why the left branch
+was not drawn wide in the trial. For the budget, the flow's extraction read
+8.5 ps less than the sign-off extraction on release 1.0. By difference,
+that gap lies in the stretch to the taps (321.5 ps in the LVT trial against
+330.4 ps), while the slice's stretch read 276 ps on both. Release 1.1
+should then read about 326 ps at the taps, 239 ps in the slice and about
+565 ps in all, 15 ps under the 580 ps budget and 35 ps under the limit. The
+taps' line of 330 ps lies 0.4 ps under its own basis, which the trial's
+earlier taps (about 317 ps on the flow's extraction) cover. This tree was
+reasoned through from the recorded figures, and none of its cases was run
+here.
