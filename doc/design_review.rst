@@ -258,8 +258,8 @@ row says that its fix is not made.
      - Physical design now gives the exceptions that remain (sections
        Slice, Port budgets, and Flat timing). Removing the false path and
        its comment from ``flow/flat_timing.tcl`` is not made.
-     - the exceptions check of the sign-off command at each level; the
-       flat run has none
+     - the exceptions check of the sign-off command at each level, which
+       the flat run lacks
 
 The fourth review worked the following cases through and found no other
 failure. Which of them ran in the simulator is said with each.
