@@ -255,11 +255,11 @@ row says that its fix is not made.
        rejects, and it would hide a reset path to a clock gate that a
        later netlist gained, while the slice's own run timed it.
      - low
-     - Physical design now gives the exceptions that remain (sections
-       Slice, Port budgets, and Flat timing). Removing the false path and
-       its comment from ``flow/flat_timing.tcl`` is not made.
-     - the exceptions check of the sign-off command at each level, which
-       the flat run lacks
+     - The flat run's false path and its comment are removed, and Physical
+       design gives the exceptions that remain (sections Slice, Port
+       budgets, and Flat timing).
+     - ``make flat-timing`` without the exception, both corners and modes
+       (run record Release 1.1)
 
 The fourth review worked the following cases through and found no other
 failure. Which of them ran in the simulator is said with each.

@@ -832,10 +832,10 @@ or when a figure is over its limit or cannot be measured.
 
 The top level's constraints end the reset and scan exceptions at the slice
 pins. A flat netlist has no path end at a slice pin, so the flat run sets
-the same exceptions through those pins. It also makes the resets' paths to
-the slices' clock gates false while ``scan_mode`` is 0, which neither
-level's constraints do any longer, since no such path is left (Design
-review, B2). The SRAMs carry their 10% derate, as in the slice.
+the same exceptions through those pins. Neither level's constraints make
+the resets' paths to the clock gates false any longer, since no such path
+is left, and the flat run does not either (Design review, B2). The SRAMs
+carry their 10% derate, as in the slice.
 
 For each corner and mode the run lists the setup and hold WNS, TNS and
 number of failing endpoints, the hold slack of every path across each

@@ -55,15 +55,11 @@ if {[llength $srams]} {
   set_timing_derate -late -cell_delay 1.10 $srams
 }
 
-# The top level's constraints end the reset and scan exceptions at the slices' pins, and the
-# slice's own constraints make the resets' paths to its clock gates false while scan_mode
-# is 0. A flat netlist has no path end at a slice pin, so the same exceptions are set
-# through the pins here.
+# The top level's constraints end the reset and scan exceptions at the slices' pins. A flat
+# netlist has no path end at a slice pin, so the same exceptions are set through the pins
+# here.
 set period [get_property [get_clocks clk] period]
 set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n] -through [get_pins u_slice*/rst_n]
-if {$mode eq "func"} {
-  set_false_path -from [get_ports {rst_n ring_rst_n}] -to [get_pins u_slice*/*/ENA]
-}
 if {$period < 10000} {
   set_false_path -setup -through [get_pins u_slice4/scan_in*]
 }
