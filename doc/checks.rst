@@ -339,9 +339,12 @@ Flat timing and clock figures
 
 ``make flat-timing`` and ``make clock-figures`` (``tools/flat.mk``) time the
 whole engine flat and measure insertion delay, skew and tap spread from the
-corner pin, as Physical design describes. Each fails on the bad case in
-``tests/cases/clocks_bad`` (``make flat-timing-bad-fails``,
-``make clock-figures-bad-fails``, both in CI).
+corner pin, as Physical design describes. In the functional mode the flat
+run also times the fall of ``rst_n`` to every ready and valid port through
+the reset synchronizers' clear, against two periods with each port's output
+budget. Each fails on the bad case in ``tests/cases/clocks_bad``
+(``make flat-timing-bad-fails``, ``make clock-figures-bad-fails``, both in
+CI), whose ready port needs 2.3 ns of output budget.
 
 Results on the routed levels
 ----------------------------

@@ -235,15 +235,17 @@ row says that its fix is not made.
        waits for its completion. The interface says that no transfer
        happens from the falling edge on.
      - medium
-     - Not made. The flat run should time the path with clear arcs
-       enabled (``sta_preset_clear_arcs_enabled``) against a bound from
-       ``rst_n`` to every ready and valid port, and Interface
-       specification, section Resets, should give that bound as the lead
-       time that ``rst_n`` needs before an edge at which no transfer may
-       happen.
-     - none yet. The testbench samples the ports 1 ps after the falling
-       edge in a simulation without delays, which cannot show it.
-       Reasoned through, not run.
+     - Interface specification, section Resets, now promises idle ports
+       from the second edge after the fall, and says that a transfer at the
+       first edge is lost, so the host link and the device fabric are reset
+       with the engine or hold their requests in that cycle. The flat run
+       times the fall of ``rst_n`` to every ready and valid through the
+       synchronizers' clear, with the port's output budget, against two
+       periods. The latest, ``mem1_req_valid``, arrives at 942.4 ps at the
+       slow corner with 530 ps of output budget (flow's extraction, release
+       1.1 layouts).
+     - ``make flat-timing`` in the functional mode, and its bad case with a
+       ready port that needs 2.3 ns of budget
    * - B2
      - Commit 24d44f6 dropped the false paths from the resets to clock-gate
        enables and to outputs at both levels, since no path remained and

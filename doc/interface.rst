@@ -387,8 +387,12 @@ Each clock domain has its own reset, asserted asynchronously and released
 after two edges of its own clock.
 
 ``rst_n`` alone
-  From the falling edge on, every ready and valid of the data ports is 0, so
-  no transfer happens. All state of the ``clk`` domain is cleared, the
+  Every ready and valid of the data ports is 0 at the second edge of
+  ``clk`` after the falling edge and at every later edge, so no transfer
+  happens from then on. At the first edge they can still hold the values of
+  the cycle before, and a transfer at that edge is lost in the reset, so
+  the host link and the device fabric must be reset with the engine or hold
+  their requests in the cycle in which ``rst_n`` falls. All state of the ``clk`` domain is cleared, the
   filter and bias table included. After release each slice writes every
   SRAM row empty, and the request ports stay not ready until every slice has
   finished: they become ready between 256 and 300 cycles after the release,

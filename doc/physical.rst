@@ -837,6 +837,15 @@ the resets' paths to the clock gates false any longer, since no such path
 is left, and the flat run does not either (Design review, B2). The SRAMs
 carry their 10% derate, as in the slice.
 
+In the functional mode the run also times the fall of ``rst_n`` to every
+ready and valid of the data ports through the clear of the reset
+synchronizers, which the timer traces only in this step. Each must arrive,
+with its port's output budget, within two periods, so that the ports are
+idle at the second edge after the fall (Interface specification, section
+Resets). On the layouts of release 1.1 the latest is ``mem1_req_valid`` at
+942.4 ps at the slow corner with the flow's extraction, 879.6 ps inside the
+bound.
+
 For each corner and mode the run lists the setup and hold WNS, TNS and
 number of failing endpoints, the hold slack of every path across each
 slice's edge in both directions with the other end named, and every ring

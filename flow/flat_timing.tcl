@@ -168,6 +168,34 @@ foreach slice $slices {
   }
 }
 
+# Reset assertion reaches the data ports through the clear of the reset synchronizers,
+# which the timer traces only when asked. Every ready and valid must be 0, with its output
+# budget, by the second edge of clk after rst_n falls.
+if {$mode eq "func"} {
+  say "\nrst_n falling to the readies and valids, two cycles with the output budget (ps)"
+  set sta_preset_clear_arcs_enabled 1
+  set ports [lmap port [get_ports -filter "direction == output" *] {
+    expr {[regexp {_(ready|valid)$} [get_full_name $port]] ? $port : [continue]}
+  }]
+  if {![llength $ports]} {
+    say "FAIL no ready or valid port"
+    incr faults
+  }
+  set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n] -to $ports
+  foreach port $ports {
+    set path [find_timing_paths -fall_from [get_ports rst_n] -to $port -path_delay max]
+    if {![llength $path]} {
+      say [format "%-20s no path from rst_n  FAIL" [get_full_name $port]]
+      incr faults
+      continue
+    }
+    set slack [slack_ps $path]
+    if {$slack < 0} { incr faults }
+    say [format "%-20s arrival %7.1f  slack %7.1f  %s" [get_full_name $port] [get_property $path arrival] $slack \
+      [expr {$slack < 0 ? "FAIL" : "PASS"}]]
+  }
+}
+
 close $listing
 if {$faults} {
   say "FAIL flat timing, corner $corner, mode $mode"

@@ -1,4 +1,4 @@
-module dcoh (clk, ring_clk, rst_n, ring_rst_n, scan_in, data_in, data_out, ring_in, ring_out);
+module dcoh (clk, ring_clk, rst_n, ring_rst_n, scan_in, data_in, data_out, ring_in, ring_out, host_req_ready);
   input clk;
   input ring_clk;
   input rst_n;
@@ -8,6 +8,8 @@ module dcoh (clk, ring_clk, rst_n, ring_rst_n, scan_in, data_in, data_out, ring_
   input ring_in;
   output data_out;
   output ring_out;
+  output host_req_ready;
+  wire tie_high;
   wire trunk1;
   wire trunk2;
   wire trunk3;
@@ -83,6 +85,8 @@ module dcoh (clk, ring_clk, rst_n, ring_rst_n, scan_in, data_in, data_out, ring_
   DFFHQNx1_ASAP7_75t_R u_spine_capture5 (.D(slice_out5), .CLK(trunk12), .QN(spine_in5));
   DFFHQNx1_ASAP7_75t_R u_spine_capture6 (.D(slice_out6), .CLK(trunk12), .QN(spine_in6));
   DFFHQNx1_ASAP7_75t_R u_spine_capture7 (.D(slice_out7), .CLK(trunk12), .QN(spine_in7));
+  TIEHIx1_ASAP7_75t_R u_tie (.H(tie_high));
+  DFFASRHQNx1_ASAP7_75t_R u_port_reset (.D(tie_high), .CLK(trunk12), .RESETN(rst_n), .SETN(tie_high), .QN(host_req_ready));
   DFFHQNx1_ASAP7_75t_R u_spine_ring (.D(ring_in), .CLK(ring_clk), .QN(spine_ring));
 
   dcoh_slice u_slice0 (.clk(trunk12), .ring_clk(ring_clk), .rst_n(rst_n), .ring_rst_n(ring_rst_n), .scan_in(scan_in),
