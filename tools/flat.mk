@@ -70,7 +70,7 @@ clock-figures-bad:
 
 flat-timing-bad-fails:
 	! $(MAKE) --no-print-directory flat-timing-bad
-	grep -E '^(hold|u_slice)' $(FLAT)/bad/timing/slow-func.txt | grep -E -- ' -[0-9]' | cut -d' ' -f1 \
+	grep -E '^(hold|u_slice|host_req_ready)' $(FLAT)/bad/timing/slow-func.txt | grep -E -- ' -[0-9]' | cut -d' ' -f1 \
 	  | diff - tests/cases/clocks_bad/expected_timing.txt
 	@echo "flat timing fails on the bad case as expected"
 
