@@ -212,8 +212,9 @@ row says that its fix is not made.
        a read of an idle set, while other flip requests of its slice wait
        for their sets (Testbench, section Rules of the model), then fails.
      - low
-     - Not made. A request that finds every slot held should wait for the
-       next start of any slot, as a pending wait whose target every bit of
+     - Not made, since release 1.1 changes no function. A request that
+       finds every slot held should wait for the next start of any slot,
+       as a pending wait whose target every bit of
        ``pending_release`` releases (``dcoh_slice_update``,
        ``dcoh_tracker``). Each waiting request then replays once for each
        start, not in every cycle, so S1 stays free for the flips.

@@ -22,16 +22,16 @@ dcoh_slice,bench_host_to_memory_cycles,12
 dcoh_slice,bench_requests_per_cycle,2
 dcoh_slice,bench_slice_lookup_cycles,32
 dcoh_slice,bench_tracker_peak,7
-dcoh_slice,cell_area_um2,7265.81
+dcoh_slice,cell_area_um2,7230.83
 dcoh_slice,core_area_um2,25290.5
 dcoh_slice,die_area_um2,25814.1
 dcoh_slice,excepted_endpoints,2390
 dcoh_slice,exceptions,10
-dcoh_slice,hold_slack_ns,0.007556
+dcoh_slice,hold_slack_ns,0.006743
 dcoh_slice,max_delays_ns,11.176
 dcoh_slice,period_ns,1.176
-dcoh_slice,power_mw,30.7433
-dcoh_slice,setup_slack_ns,0.098136
+dcoh_slice,power_mw,30.8086
+dcoh_slice,setup_slack_ns,0.075519
 dcoh_slice,synth_cells,32844
 dcoh_slice,timed_endpoints,59779
-dcoh_slice,wire_length_um,348222
+dcoh_slice,wire_length_um,346225
