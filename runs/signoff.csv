@@ -4,19 +4,19 @@ dcoh,bench_host_to_memory_cycles,12
 dcoh,bench_requests_per_cycle,2
 dcoh,bench_slice_lookup_cycles,32
 dcoh,bench_tracker_peak,7
-dcoh,cell_area_um2,4862.85
+dcoh,cell_area_um2,4800.98
 dcoh,core_area_um2,251478
 dcoh,die_area_um2,253764
-dcoh,excepted_endpoints,3054
+dcoh,excepted_endpoints,3030
 dcoh,exceptions,15
-dcoh,hold_slack_ns,0.007987
+dcoh,hold_slack_ns,0.008228
 dcoh,max_delays_ns,33.528
 dcoh,period_ns,1.176
-dcoh,power_mw,253.657
-dcoh,setup_slack_ns,0.062281
+dcoh,power_mw,253.728
+dcoh,setup_slack_ns,0.09266
 dcoh,synth_cells,20597
-dcoh,timed_endpoints,42560
-dcoh,wire_length_um,752147
+dcoh,timed_endpoints,42521
+dcoh,wire_length_um,755284
 dcoh_slice,bench_back_invalidates_per_cycle,1
 dcoh_slice,bench_host_to_memory_cycles,12
 dcoh_slice,bench_requests_per_cycle,2
