@@ -242,9 +242,9 @@ row says that its fix is not made.
        with the engine or hold their requests in that cycle. The flat run
        times the fall of ``rst_n`` to every ready and valid through the
        synchronizers' clear, with the port's output budget, against two
-       periods. The latest, ``mem1_req_valid``, arrives at 942.4 ps at the
-       slow corner with 530 ps of output budget (flow's extraction, release
-       1.1 layouts).
+       periods. The latest, ``mem1_req_valid``, arrives at 927.7 ps at the
+       slow corner with 530 ps of output budget, 894.3 ps inside the bound
+       (sign-off extraction, layouts of commit afa8390).
      - ``make flat-timing`` in the functional mode, and its bad case with a
        ready port that needs 2.3 ns of budget
    * - B2

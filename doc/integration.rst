@@ -243,21 +243,21 @@ registers of the raw read data behind their copied clock gates. The SRAMs'
 clock pin load comes from their typical-only model, so every figure is an
 estimate.
 
-.. list-table:: Slice clock latency, make handoff at commit 7edff60 (ps, estimates)
+.. list-table:: Slice clock latency, make handoff at commit afa8390 (ps, estimates)
    :header-rows: 1
 
    * - corner
      - ``clk``, earliest to latest
      - ``ring_clk``, earliest to latest
    * - slow
-     - 185.2 to 243.1
-     - 66.1 to 74.7
+     - 150.1 to 209.3
+     - 59.4 to 66.9
    * - typical
-     - 139.9 to 188.4
-     - 50.4 to 56.4
+     - 116.5 to 165.0
+     - 46.4 to 52.3
    * - fast
-     - 113.8 to 158.0
-     - 41.9 to 46.2
+     - 98.1 to 141.1
+     - 39.8 to 44.6
 
 Of the 3% static drop allowed on each rail, the slice takes 0.6% and the
 top level 2.4%. The slice's supply pins are its upright M5 straps (0.12 um
@@ -277,7 +277,7 @@ pins and four spine taps at equal depth. ``ring_clk`` enters at the left
 edge, runs at 10 ns in both modes, is asynchronous to ``clk`` and has a
 tree of its own to the eight slices and the spine's ring registers.
 
-.. list-table:: Clock latency from the engine's pins, make handoff and make clock-figures at commit 7edff60 (ps)
+.. list-table:: Clock latency from the engine's pins, make handoff and make clock-figures at commit afa8390 (ps)
    :header-rows: 1
 
    * - item
@@ -285,36 +285,35 @@ tree of its own to the eight slices and the spine's ring registers.
      - typical
      - fast
    * - ``clk`` pin to the slice taps
-     - 310.7 to 314.7
+     - 309.8 to 315.7
      -
-     - 236.6 to 240.4
+     - 235.7 to 240.6
    * - spread across the slice taps (limit 25)
-     - 4.0
+     - 5.9
      -
-     - 3.7
+     - 4.9
    * - ``clk`` pin to registers and SRAMs, engine's timing view
-     - 476.6 to 558.9
-     - 378.8 to 456.3
-     - 325.4 to 400.5
+     - 440.9 to 519.4
+     - 357.3 to 428.1
+     - 307.6 to 379.4
    * - ``ring_clk`` pin to registers, engine's timing view
-     - 308.2 to 334.2
-     - 238.9 to 256.5
-     - 197.5 to 215.5
+     - 314.6 to 335.3
+     - 242.3 to 263.7
+     - 201.2 to 223.2
 
 The tap figures come from ``make clock-figures`` on the layouts of that
 commit, with the sign-off command's extraction and the 5% OCV derate, each
 tap taken midway between its early and late arrival. That run times the
 slow and fast corners only. It puts the latest late arrival at a register
-or SRAM at 606.0 ps at the slow corner and 434.0 ps at the fast one, at
-spine registers of ``u_mem0_merge`` and the raw read data registers of the
-slices, with a skew of 63.3 ps and 61.9 ps. These rest on the SRAMs'
-typical-only model and are estimates.
+or SRAM at 570.2 ps at the slow corner and 416.2 ps at the fast one, both
+at the raw read data registers of ``u_slice0``, with a skew of 59.0 ps and
+60.8 ps. These rest on the SRAMs' typical-only model and are estimates.
 
 The timing views' figures are clock tree paths at a clock transition of
 0 ps and before the OCV derate, like the slice's. They rest on the SRAMs'
 typical-only model inside the slices and are estimates. The latest late
-arrival at the slow corner is 6.0 ps over the specification's insertion
-limit of 600 ps, which stands in ``signoff/pending``.
+arrival at the slow corner is 29.8 ps under the specification's insertion
+limit of 600 ps.
 
 ``rst_n`` and ``ring_rst_n`` enter at the left edge. Each is asserted
 asynchronously and released through a synchronizer in its own domain, in
@@ -324,7 +323,12 @@ specification, section Resets. After ``rst_n`` the request ports stay not
 ready until every slice has cleared its SRAMs, and ``STATUS.ready`` shows
 when that is done. The host link must be reset together with ``rst_n``,
 because a reset of ``clk`` alone clears the snoop filter and forgets the
-BISnps that were owed.
+BISnps that were owed. The data ports are idle from the second edge of
+``clk`` after ``rst_n`` falls. A transfer at the first edge is lost in the
+reset, so the device fabric, too, must be reset with the engine or hold its
+requests in the cycle in which ``rst_n`` falls. The reset's path to the
+readies and valids takes at most 927.7 ps at the slow corner
+(``mem1_req_valid``, ``make flat-timing`` at commit afa8390).
 
 Port budgets
 ------------

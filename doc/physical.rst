@@ -842,9 +842,9 @@ ready and valid of the data ports through the clear of the reset
 synchronizers, which the timer traces only in this step. Each must arrive,
 with its port's output budget, within two periods, so that the ports are
 idle at the second edge after the fall (Interface specification, section
-Resets). On the layouts of release 1.1 the latest is ``mem1_req_valid`` at
-942.4 ps at the slow corner with the flow's extraction, 879.6 ps inside the
-bound.
+Resets). On the layouts of commit afa8390 the latest is ``mem1_req_valid``
+at 927.7 ps at the slow corner with the sign-off extraction, 894.3 ps inside
+the bound.
 
 For each corner and mode the run lists the setup and hold WNS, TNS and
 number of failing endpoints, the hold slack of every path across each
