@@ -349,34 +349,35 @@ CI), whose ready port needs 2.3 ns of output budget.
 Results on the routed levels
 ----------------------------
 
-.. list-table:: Own checks on the routed levels of commit 7edff60 (run record Whole sign-off runs)
+.. list-table:: Own checks on the routed levels of commit afa8390 (run record Release 1.1)
    :header-rows: 1
 
    * - check
      - result
    * - ``make slice-utilization``
-     - pass, 54.11%
+     - pass, 53.97%
    * - ``make channel-widths``
      - pass, 11.880 um, spine 41.544 um, left margin 8.208 um
    * - ``make hold-buffer-share``
-     - pass, slice 3.13%, top 2.32%
+     - pass, slice 3.07%, top 1.97%
    * - ``make slvt-share``
-     - pass, engine 2.5%
+     - pass, engine 3.7%
    * - ``make count-cells``
-     - pass, 358,384 cells and 40 macros
+     - pass, 356,028 cells and 40 macros
    * - ``make scan-shift-top`` on the routed netlists
-     - pass, nine chains, 200 of 200 bits on each
+     - pass, nine chains of 12,112 to 12,120 and 860 flops, 200 of 200 bits
+       on each
    * - ``make xcheck``
-     - pass, no unknown control output after reset, RTL and synthesized
-       netlist
+     - pass, no unknown on 24 control outputs over 900 cycles after reset,
+       RTL and synthesized netlist
    * - ``make flat-timing``
-     - pass at both corners in both modes
+     - pass at both corners in both modes, and the reset's path to the
+       data ports at most 927.7 ps
    * - ``make clock-figures``
-     - fail at the slow corner: insertion delay 606.0 ps against 600, skew
-       63.3 ps and tap spread 4.0 ps pass; pass at the fast corner with
-       434.0, 61.9 and 3.7 ps
+     - pass, insertion delay 570.2 ps, skew 59.0 ps and tap spread 5.9 ps
+       at the slow corner, 416.2, 60.8 and 4.9 ps at the fast one
    * - ``make ir-drop-sum``
-     - pass, 0.820% on VDD and 0.763% on VSS
+     - pass, 0.701% on VDD and 0.881% on VSS
    * - ``make check-views`` (``make handoff``)
      - pass, 26 checks, and the bad case fails as expected
 

@@ -10,8 +10,8 @@ layout in Physical design. Inside, the slice ``dcoh_slice`` is hardened
 once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
-The sign-off state of release 1.0 is given in the README. The items still
-open stand in ``signoff/pending`` with their figures.
+The sign-off state of release 1.1 is given in the README and in section
+Status.
 
 Hand-off views
 --------------
@@ -523,7 +523,10 @@ wait for ``STATUS.idle``. A double error sets ``STATUS.fatal``, and only
 Status
 ------
 
-Release 1.0 is commit e32684a. The sign-off command passes both levels in
-its release runs (run record Release 1.0). The clock insertion delay is
-6.0 ps over the specification's 600 ps at the slow corner and stands in
-``signoff/pending``.
+Release 1.1 is commit afa8390. The sign-off command passes both levels in
+its release runs, and every one of the project's own checks passes, the
+clock insertion delay with 570.2 ps at the slow corner (run record Release
+1.1). Release 1.1 differs from release 1.0 (commit e32684a) in the slice's
+clock tree alone, so its views replace those of release 1.0 with the same
+pins, outline and function. One finding of the design review, Q1, waits
+for a release that changes the function (Design review).

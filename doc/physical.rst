@@ -452,7 +452,9 @@ lower-left corner of the die, as the clock figures of the flat run count
 them (section Flat timing). The delays of the trees shrink by about a third
 from the slow corner to the fast one, so a tree that meets the budget at
 the slow corner meets it at the fast one too, and both corners are
-measured.
+measured. The slice's tree in SLVT and the spine's trees in LVT shrink by
+different factors, so the arrivals on the two sides of a slice edge are
+measured at each corner too (section Flat timing).
 
 .. list-table:: Clock budget, slow corner (ps)
    :header-rows: 1
@@ -469,7 +471,7 @@ measured.
      - 240
      - the slice's tree in SLVT buffers and gates: 160.9 to 209.3 ps in the
        slice alone without derate, 239 ps late in the flat run of its trial
-       (in LVT 196.6 to 243.1 ps and 276 ps)
+       (in LVT 196.6 to 243.1 ps and 275 ps)
    * - spine launch registers beyond the slices' latest register
      - 10
      - registers clocked late for hold across the slice edge
@@ -491,7 +493,7 @@ measured.
        allowances of the boundary groups
 
 Release 1.0 missed the insertion delay by 6 ps (606.0 ps), because the
-slice's tree in LVT took 276 ps late where 225 ps had been budgeted. The
+slice's tree in LVT took 275 ps late where 225 ps had been budgeted. The
 margin of 20 ps is kept because that miss came from the 1,060 cells that
 the six-entry queues added to each slice. The basis figures of the trials
 come from tree-stage runs on the placements of commit faab634, routed and
@@ -787,7 +789,10 @@ Choices
        edge at the fast corner fell from 27.9 to 26.2 ps and on the ring
        segments from 94.2 to 92.4 ps. The boundary is balanced in pads of
        about 16 ps against 32 ps of hold at global route, so a change of
-       the trees moves it by a few picoseconds either way.
+       the trees moves it by a few picoseconds either way. On the layouts
+       of release 1.1 with the sign-off extraction the insertion delay is
+       570.2 ps, and the tap spread rose from 4.0 to 5.9 ps with the top
+       level's new routes (run record Release 1.1).
    * - gate copies that drive their clusters with no buffer behind them
      - no
      - The tree builder already counts the delay behind each gate when it
@@ -943,8 +948,16 @@ corner, in both modes. The slice's own tree grew to 185.2 to 243.1 ps at
 the slow corner in its timing view, so the latest late arrival is 606.0 ps
 at spine registers of ``u_mem0_merge`` and at the raw read data registers
 of every slice, 6.0 ps over the limit, with a skew of 63.3 ps and a tap
-spread of 4.0 ps. The miss stands in ``signoff/pending``. These figures are
-estimates too.
+spread of 4.0 ps. These figures are estimates too.
+
+Release 1.1 (commit afa8390) builds the slice's tree from SLVT buffers and
+gates, which ends it at 209.3 ps at the slow corner in its timing view
+(150.1 ps for the earliest register). On the sign-off extraction the latest
+late arrival is 570.2 ps at the slow corner and 416.2 ps at the fast one,
+at the raw read data registers of ``u_slice0``, with a skew of 59.0 and
+60.8 ps and a tap spread of 5.9 and 4.9 ps. Flat setup WNS is +67.2 ps
+slow and +169.8 ps fast, hold WNS +28.7 ps and +6.7 ps, and the worst hold
+across a slice edge +23.3 ps at the fast corner (run record Release 1.1).
 
 Scan
 ----

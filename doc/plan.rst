@@ -639,15 +639,15 @@ their pin edge at the top.
      - 695.68 x 364.77 um (253,763 um2)
      - 8 um left margin, four columns, two slice rows and the spine
    * - clock insertion
-     - 565 ps budgeted, 600 ps allowed, 606.0 ps measured on the layouts
-       of commit 7edff60 (595.2 ps on commit 7ccd1b1, before the six-entry
-       queues), an estimate
-     - 330 ps from the corner pin to every slice ``clk`` pin, 225 ps from
+     - 580 ps budgeted, 600 ps allowed, 570.2 ps measured on the layouts
+       of commit afa8390 (606.0 ps on commit 7edff60, with the slice's
+       tree in LVT), an estimate
+     - 330 ps from the corner pin to every slice ``clk`` pin, 240 ps from
        there to every register and SRAM, and 10 ps for the spine's late
-       launch registers, at the slow corner (measured in the run record
-       Clock tree of both levels)
+       launch registers, at the slow corner, which keeps 20 ps of margin
+       (Physical design, section Budget)
    * - clock skew
-     - 90 ps budgeted, 100 ps allowed, 63.3 ps measured on the same
+     - 90 ps budgeted, 100 ps allowed, 59.0 ps measured on the same
        layouts
      - 10 ps across the slice pins, 60 ps inside a slice, and 10 ps on
        each side for the spine's boundary registers

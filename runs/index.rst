@@ -190,6 +190,30 @@ decided something are beside this file.
      - 0
      - as above
      - Release 1.0
+   * - tree trials on the placements of commit faab634: SLVT slice tree,
+       gates driving their clusters alone, one H-tree level fewer, 0.16 um
+       trunk and H-tree wires, SLVT spine trees
+     - both
+     - routed, clock figures and flat timing on the flow's extraction
+     - 0 (flat +64.6 with the SLVT slice tree)
+     - 0
+     - flat +6.7
+     - as below
+     - 0, also with the wide wires
+     - as below
+     - Release 1.1; Physical design, section Clocking
+   * - release 1.1, whole runs at commit 412edd5 with ``--record``, then
+       ``make signoff`` from a clean clone of afa8390 with the release bars
+     - both
+     - GDS, SIGNOFF PASS at both levels, every own check
+     - 0 (slice +75.5, top +92.7; flat +67.2)
+     - 0
+     - slice +6.7, top +8.2 (flat +6.7)
+     - slice 27 and top 213 tracks on gcell edges over adjusted capacity,
+       none short of tracks
+     - 0
+     - 53.97% of 25,290.5 um2
+     - Release 1.1
 
 The CI target ``make ci`` ran from a clean clone of commit 810e14a with an
 empty ``build/`` and an empty ``HOME`` in 15.0 minutes on 15 cores, in its

@@ -11,7 +11,7 @@ level `dcoh` (spine logic) around eight hardened snoop-filter slices
 
 ![The routed engine: cells coloured by unit, SRAMs and clock trees](runs/engine_units.png)
 
-The routed engine of commit 7edff60, drawn by `make readme-picture`.
+The routed engine of commit afa8390, drawn by `make readme-picture`.
 Cells are coloured by the unit in their instance name, and the lookup
 pipeline includes S1 and the write buffer. Synthesis names most gates
 without their hierarchy, so each of these takes the unit of most of its
@@ -21,48 +21,49 @@ thick line is the trunk from the clock pin at the lower-left corner with
 the H-tree to the slice taps. The power grid, fillers and tap cells are not
 drawn.
 
-**Release 1.0 is commit e32684a.** The sign-off command gives SIGNOFF PASS
-at both levels, `dcoh_slice` and `dcoh`, in its release runs on the layouts
-that `make signoff` built from a clean checkout (`runs/release_1_0.rst`).
-One of the project's own checks fails: the clock insertion delay is
-606.0 ps at the slow corner against the specification's 600 ps, so the
-design is not signed off against that target. The miss stands in
-`signoff/pending` with its cause.
+**Release 1.1 is commit afa8390.** The sign-off command gives SIGNOFF
+PASS at both levels, `dcoh_slice` and `dcoh`, in its release runs on the
+layouts that `make signoff` built from a clean checkout, and every one of
+the project's own checks passes (`runs/release_1_1.rst`). Release 1.1
+differs from release 1.0 only in its clock tree: the slice's tree is built
+from SLVT buffers and clock gates, which brings the insertion delay from
+606.0 ps to 570.2 ps at the slow corner. Release 1.0 (commit e32684a, record
+`runs/release_1_0.rst`) stays buildable from its commit.
 
 RTL freeze: the RTL of commit eb125cb was frozen with the slice outline of
 160.92 x 160.416 um (25,814 um2) and the engine's die of 695.68 x 364.77 um
 (253,763 um2). Two later RTL changes each had a failing report or test as
 their reason: the reset synchronizers' scan bypass behind a wrapper (the
 reset crossing check) and six-entry output queues in the slice (the lookup
-rate of one slice). The layouts of commit 7edff60 and of the release
-contain both.
+rate of one slice). Both releases contain both.
 
 ## Targets and results
 
 Figures come from the runs named beside them, on the layouts of commit
-7edff60 (records in `runs/`, mainly `runs/signoff_whole.rst`). SRAM timing
+afa8390, which the release run built again (records in `runs/`, mainly
+`runs/release_1_1.rst`). SRAM timing
 and power rest on a typical-only model and the specification's power
 estimates, so every figure that involves the SRAMs is an estimate.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| main clock, setup, flat across both levels | 1.176 ns, slow corner | +46.6 ps worst slack (func), no failing endpoint | `make flat-timing`, 7edff60 |
-| hold, flat across both levels | met, also at the fast corner | +7.6 ps worst; slice edges +25.8 ps and more; ring segments +92.6 ps and more | same |
-| setup and hold, each level alone | met at every corner and mode | slice +98.1 / +7.6 ps, top +62.3 / +8.0 ps | sign-off `slack`, 7edff60 |
-| throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload`, 7edff60 |
+| main clock, setup, flat across both levels | 1.176 ns, slow corner | +67.2 ps worst slack (func), no failing endpoint | `make flat-timing`, afa8390 |
+| hold, flat across both levels | met, also at the fast corner | +6.7 ps worst; slice edges +23.3 ps and more; ring segments +89.2 ps and more | same |
+| setup and hold, each level alone | met at every corner and mode | slice +75.5 / +6.7 ps, top +92.7 / +8.2 ps | sign-off `slack`, afa8390 |
+| throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload`, afa8390 |
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
-| slice utilization | 54% | 54.11% of 25,290.5 um2 | `make slice-utilization`, 7edff60 |
-| channels between slices | at most 12 um | 11.88 um | `make channel-widths`, 7edff60 |
-| insertion delay from the corner pin | at most 600 ps | 606.0 ps slow (miss, listed), 434.0 ps fast | `make clock-figures`, 7edff60 |
-| skew | at most 100 ps | 63.3 ps slow, 61.9 ps fast | same |
-| arrival spread across slice taps | at most 25 ps at both corners | 4.0 ps slow, 3.7 ps fast | same |
-| hold buffers | at most 10% of cell area per level | slice 3.13%, top 2.32% | `make hold-buffer-share`, 7edff60 |
-| SLVT share | at most 35% of cells | 2.5% of the engine | `make slvt-share`, 7edff60 |
-| cells, macros | about 224,000, 40 | 283,378 after synthesis (the specification's size, `runs/cell_count.rst`), 358,384 after routing, 40 macros | `make count-cells`, `make cell-classes`, 7edff60 |
-| static IR drop | 3% per rail, shared 2.4% top and 0.6% slice | slice 0.330% (VDD) and 0.345% (VSS), top 0.516% and 0.521%, sum 0.846% and 0.866% | sign-off `ir`, `make ir-drop-sum`, release run of 2b9d364 |
+| slice utilization | 54% | 53.97% of 25,290.5 um2 | `make slice-utilization`, afa8390 |
+| channels between slices | at most 12 um | 11.88 um | `make channel-widths`, afa8390 |
+| insertion delay from the corner pin | at most 600 ps | 570.2 ps slow, 416.2 ps fast | `make clock-figures`, afa8390 |
+| skew | at most 100 ps | 59.0 ps slow, 60.8 ps fast | same |
+| arrival spread across slice taps | at most 25 ps at both corners | 5.9 ps slow, 4.9 ps fast | same |
+| hold buffers | at most 10% of cell area per level | slice 3.07%, top 1.97% | `make hold-buffer-share`, afa8390 |
+| SLVT share | at most 35% of cells | 3.7% of the engine | `make slvt-share`, afa8390 |
+| cells, macros | about 224,000, 40 | 283,378 after synthesis (the specification's size, `runs/cell_count.rst`), 356,028 after routing, 40 macros | `make count-cells`, `make cell-classes`, afa8390 |
+| static IR drop | 3% per rail, shared 2.4% top and 0.6% slice | slice 0.344% (VDD) and 0.359% (VSS), top 0.357% and 0.522%, sum 0.701% and 0.881% | sign-off `ir`, `make ir-drop-sum`, afa8390 |
 
 ## Status
 
@@ -72,14 +73,13 @@ corner and mode, electrical, clocks, routing, power grid and static drop,
 DRC on the deck's windows, LVS of the wiring, levels and record). The flat
 run across both levels meets setup and hold at both corners in both modes.
 
-Open: the clock insertion delay (606.0 ps against 600 ps at the slow
-corner, `make clock-figures`). The slice's own tree reaches 243.1 ps where
-225 ps was budgeted, and its latest sinks sit behind copied clock gates
-(`runs/signoff_whole.rst`). Mutants that no test catches are listed with
-their reasons in `doc/bench.rst`, and both draws meet their bars. ASAP7
-has no LVS deck with devices; the sign-off command traces metal and vias to
-the cell pins only. Figures that involve the SRAMs rest on their
-typical-only model and are estimates.
+Open: the design review's finding Q1, a read of an idle bias set that
+waits behind the first of eight held flip requests, whose fix changes the
+function and waits for a later release (`doc/design_review.rst`). Mutants
+that no test catches are listed with their reasons in `doc/bench.rst`, and
+both draws meet their bars. ASAP7 has no LVS deck with devices; the
+sign-off command traces metal and vias to the cell pins only. Figures that
+involve the SRAMs rest on their typical-only model and are estimates.
 
 ## Building and testing
 
