@@ -215,12 +215,13 @@ decided something are beside this file.
      - 53.97% of 25,290.5 um2
      - Release 1.1
 
-The CI target ``make ci`` ran from a clean clone of commit 810e14a with an
-empty ``build/`` and an empty ``HOME`` in 15.0 minutes on 15 cores, in its
-three lanes side by side (``scripts/run_lanes.sh``), while a sign-off run
-shared the machine: 27 steps passed and none failed. Both function runs
-passed lock, design, bench, mutants and coverage, and both early runs
-passed. The earlier single-lane CI of commit b269fb0 took 26 minutes.
+The CI target ``make ci`` ran from a clean clone of commit c29142d with an
+empty ``build/`` and an empty ``HOME`` in 9.6 minutes on 15 cores, in its
+three lanes side by side (``scripts/run_lanes.sh``): 27 steps passed and
+none failed. Both function runs passed lock, design, bench, mutants and
+coverage, and both early runs passed. The CI of commit 810e14a took 15.0
+minutes while a sign-off run shared the machine, and the earlier
+single-lane CI of commit b269fb0 took 26 minutes.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 of each level and is written by the sign-off command's ``--record``
