@@ -68,6 +68,83 @@ the new slice views, and the left branch's net now carries 28.3 fF against
 and 1 come 5.9 ps after column 3. The spread stays within its budget of
 10 ps.
 
+.. list-table:: Latest slice register, stage by stage, slow corner, late arrivals with the derate (ps)
+   :header-rows: 1
+
+   * - stage, release 1.0 (``u_slice0/u_lookup.u_raw.q[185]``)
+     - delay
+     - arrival
+     - stage, release 1.1 (``u_slice0/u_lookup.u_raw.q[221]``)
+     - delay
+     - arrival
+   * - port and three trunk stages
+     - 137.5
+     - 137.5
+     - port and three trunk stages
+     - 138.4
+     - 138.4
+   * - ``clk_root``, ``BUFx24``, 50.4 fF
+     - 71.0
+     - 208.5
+     - ``clk_root``, ``BUFx24``, 52.2 fF
+     - 68.7
+     - 207.2
+   * - ``clk_branch_0``, 28.6 fF
+     - 65.1
+     - 273.6
+     - ``clk_branch_0``, 28.3 fF
+     - 67.6
+     - 274.7
+   * - ``clk_column_0`` and the slice tap
+     - 61.3
+     - 334.9
+     - ``clk_column_0`` and the slice tap
+     - 61.3
+     - 336.0
+   * - ``clkbuf_0_clk``, LVT ``BUFx12f``
+     - 36.9
+     - 371.8
+     - ``clkbuf_0_clk``, SLVT ``BUFx8``
+     - 41.9
+     - 377.9
+   * - two LVT levels, the second a ``BUFx8`` driving 3.3 fF
+     - 85.5
+     - 457.3
+     - three SLVT levels
+     - 84.9
+     - 462.8
+   * - two LVT leaf buffers
+     - 61.2
+     - 518.5
+     - one SLVT leaf buffer, 2.2 fF
+     - 20.9
+     - 483.7
+   * - LVT gate copy, 1.3 fF, after 21 ps of wire
+     - 54.4
+     - 572.8
+     - SLVT gate copy, 2.4 fF
+     - 18.4
+     - 502.1
+   * - LVT ``BUFx6f`` to 24 registers, and the wire
+     - 32.3
+     - 605.1
+     - SLVT ``BUFx12f``, then a ``BUFx6f`` with 1.5 fF at the end of a
+       long wire, and the wire
+     - 67.7
+     - 569.8
+
+The rows above the slice tap come from the unchanged trunk and H-tree,
+which take 335 ps, 59% of the insertion delay. Its slowest stages are
+``clk_root`` and ``clk_branch_0``, each driving 172.8 um of the least
+width, which only wider wires would speed up (Physical design, section Top
+level). Inside the slice the LVT tree had two stages slow for their load: a
+``BUFx8`` driving 3.3 fF in 47.9 ps at the end of a long wire, and the gate
+copy that took 54.4 ps for 1.3 fF behind 21 ps of wire. In the SLVT tree the
+gate copy hangs from a leaf buffer next to it, and the slowest stage for its
+load is the last ``BUFx6f``, 49.0 ps for 1.5 fF, most of it the wire from
+the buffer behind the gate. That stage is where a further change to the
+gated branches would start.
+
 .. list-table:: Flat timing, worst slack (ps)
    :header-rows: 1
 
