@@ -6,7 +6,10 @@ const
   LANE_DEPTH: 1;
   TRACKER_ENTRIES: 2;
   WRITE_BUFFER_DEPTH: 2;
+  FLIP_SLOTS: 1;
   BACKGROUND: false;
+  HOST_EVICTS: true;
+  DEVICE_LINES: LINE_COUNT;
   DRAIN_CYCLES: 96;
 
   RULE_SET_CONFLICT: true;
@@ -16,6 +19,7 @@ const
   RULE_EVICTION_COMPARE: true;
   RULE_PAGE_COMPARE: true;
   RULE_FLIP_CHANNEL: true;
+  RULE_ANY_START: true;
 
   PAGE_COUNT: LINE_COUNT / LINES_PER_PAGE;
   OUTSTANDING: 2 * LANE_DEPTH + TRACKER_ENTRIES;
@@ -39,11 +43,12 @@ type
   host_input_t: 0..HOST_CHOICES;
   device_input_t: 0..LINE_COUNT;
   birsp_input_t: 0..LINE_COUNT;
-  flip_input_t: 0..PAGE_COUNT + 1;
+  slot_t: 0..FLIP_SLOTS-1;
+  flip_input_t: 0..FLIP_SLOTS + PAGE_COUNT;
 
   state_t: enum { FILTER_I, FILTER_E };
   opcode_t: enum { RD_OWN, EVICT, DEV, BACKGROUND_WRITE, FLIP_START, FLIP_END };
-  wait_t: enum { ACTIVE, READY, FOLLOW, WAIT_BIRSP, WAIT_START, WAIT_END };
+  wait_t: enum { ACTIVE, READY, FOLLOW, WAIT_BIRSP, WAIT_START, WAIT_END, WAIT_SLOT };
   source_t: enum { FROM_TRACKER, FROM_FLIP, FROM_BACKGROUND };
   snoop_kind_t: enum { SNOOP_EVICT, SNOOP_HIT, SNOOP_FLIP };
   direction_t: enum { TO_HOST, TO_DEVICE };
@@ -108,8 +113,7 @@ type
     owed: array [line_t] of snoop_kind_t;
     bias_host: array [page_t] of boolean;
     flights: array [page_t] of flight_record_t;
-    flip_queue: array [page_t] of flip_request_t;
-    flip_count: 0..PAGE_COUNT;
+    slots: array [slot_t] of flip_request_t;
   end;
 
 var
@@ -235,24 +239,51 @@ begin
   end;
 end;
 
-procedure request_flip(var s: slice_t; page: page_t; direction: direction_t);
+-- flip request slots, merged by page and direction, lowest free slot first
+
+function slot_held(var s: slice_t; slot: slot_t): boolean;
 begin
-  for i: page_t do
-    if i < s.flip_count then
-      if s.flip_queue[i].page = page then
-        s.flip_queue[i].direction := direction;
-        return;
-      end;
-    end;
-  end;
-  s.flip_queue[s.flip_count].page := page;
-  s.flip_queue[s.flip_count].direction := direction;
-  s.flip_count := s.flip_count + 1;
+  return !isundefined(s.slots[slot].page);
 end;
 
-function flip_start_ready(var s: slice_t): boolean;
+function slot_match(var s: slice_t; slot: slot_t; page: page_t; direction: direction_t): boolean;
 begin
-  return s.flip_count > 0 & isundefined(s.flights[s.flip_queue[0].page].direction);
+  return slot_held(s, slot) & s.slots[slot].page = page & s.slots[slot].direction = direction;
+end;
+
+function slot_available(var s: slice_t; page: page_t; direction: direction_t): boolean;
+begin
+  for slot: slot_t do
+    if !slot_held(s, slot) | slot_match(s, slot, page, direction) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+procedure request_flip(var s: slice_t; page: page_t; direction: direction_t);
+var free: boolean;
+    free_slot: slot_t;
+begin
+  free := false;
+  for slot: slot_t do
+    if slot_match(s, slot, page, direction) then
+      return;
+    end;
+    if !free & !slot_held(s, slot) then
+      free_slot := slot;
+      free := true;
+    end;
+  end;
+  s.slots[free_slot].page := page;
+  s.slots[free_slot].direction := direction;
+end;
+
+-- Flips of other slices can hold any bias set in the sequencer, so any held
+-- slot whose page has no flip in flight may start next.
+function flip_start_ready(var s: slice_t; slot: slot_t): boolean;
+begin
+  return slot_held(s, slot) & isundefined(s.flights[s.slots[slot].page].direction);
 end;
 
 function flip_done(var s: slice_t; page: page_t): boolean;
@@ -275,18 +306,23 @@ begin
   return true;
 end;
 
-procedure flip_start(var s: slice_t);
+procedure flip_start(var s: slice_t; slot: slot_t);
 var request: flip_request_t;
     held: boolean;
 begin
-  request := s.flip_queue[0];
-  for i: page_t do
-    if i + 1 < s.flip_count then
-      s.flip_queue[i] := s.flip_queue[i + 1];
+  request := s.slots[slot];
+  undefine s.slots[slot];
+
+  -- requests that found every slot held
+  if RULE_ANY_START | slot = 0 then
+    for t: tracker_index_t do
+      if !isundefined(s.tracker[t].wait) then
+        if s.tracker[t].wait = WAIT_SLOT then
+          s.tracker[t].wait := READY;
+        end;
+      end;
     end;
   end;
-  s.flip_count := s.flip_count - 1;
-  undefine s.flip_queue[s.flip_count];
 
   if request.direction = TO_HOST then
     held := page_host(s, request.page);
@@ -498,9 +534,11 @@ begin
         end;
         s.reference[line] := FILTER_E;
         retire(s, operation.entry);
-      else
+      elsif slot_available(s, page_of(line), TO_HOST) then
         request_flip(s, page_of(line), TO_HOST);
         s.tracker[operation.entry].wait := WAIT_START;
+      else
+        s.tracker[operation.entry].wait := WAIT_SLOT;
       end;
 
     case EVICT:
@@ -518,11 +556,13 @@ begin
         write := true;
         s.reference[line] := FILTER_I;
         s.tracker[operation.entry].wait := WAIT_BIRSP;
-      elsif operation.host_bias then
+      elsif !operation.host_bias then
+        retire(s, operation.entry);
+      elsif slot_available(s, page_of(line), TO_DEVICE) then
         request_flip(s, page_of(line), TO_DEVICE);
         s.tracker[operation.entry].wait := WAIT_END;
       else
-        retire(s, operation.entry);
+        s.tracker[operation.entry].wait := WAIT_SLOT;
       end;
     end;
   end;
@@ -598,9 +638,12 @@ begin
     if host_count = LANE_DEPTH | (host_in = HOST_CHOICES & !BACKGROUND) then
       return false;
     end;
+    if host_in > LINE_COUNT & host_in < HOST_CHOICES & !HOST_EVICTS then
+      return false;
+    end;
     host_count := host_count + 1;
   end;
-  if device_in > 0 & s.lanes[DEVICE_LANE].count = LANE_DEPTH then
+  if device_in > 0 & (s.lanes[DEVICE_LANE].count = LANE_DEPTH | device_in > DEVICE_LINES) then
     return false;
   end;
   if birsp_in > 0 then
@@ -608,11 +651,13 @@ begin
       return false;
     end;
   end;
-  if flip_in = 1 & !flip_start_ready(s) then
-    return false;
+  if flip_in > 0 & flip_in <= FLIP_SLOTS then
+    if !flip_start_ready(s, flip_in - 1) then
+      return false;
+    end;
   end;
-  if flip_in > 1 then
-    if !flip_done(s, flip_in - 2) then
+  if flip_in > FLIP_SLOTS then
+    if !flip_done(s, flip_in - FLIP_SLOTS - 1) then
       return false;
     end;
   end;
@@ -731,7 +776,7 @@ begin
     elsif !ranked(request.op) then
       pop_lane(s, lane);
       if request.op = FLIP_START then
-        flip_start(s);
+        flip_start(s, request.address);
       else
         flip_end(s, request.address);
       end;
@@ -815,17 +860,17 @@ begin
   end;
 
   -- flip commands
-  if flip_in = 1 then
+  if flip_in > FLIP_SLOTS then
     if RULE_FLIP_CHANNEL then
-      flip_start(s);
+      flip_end(s, flip_in - FLIP_SLOTS - 1);
     else
-      push_lane(s, HOST_LANE, FLIP_START, 0);
+      push_lane(s, HOST_LANE, FLIP_END, flip_in - FLIP_SLOTS - 1);
     end;
-  elsif flip_in > 1 then
+  elsif flip_in > 0 then
     if RULE_FLIP_CHANNEL then
-      flip_end(s, flip_in - 2);
+      flip_start(s, flip_in - 1);
     else
-      push_lane(s, HOST_LANE, FLIP_END, flip_in - 2);
+      push_lane(s, HOST_LANE, FLIP_START, flip_in - 1);
     end;
   end;
 
@@ -847,7 +892,8 @@ end;
 function quiescent(var s: slice_t): boolean;
 begin
   return s.lanes[HOST_LANE].count = 0 & s.lanes[DEVICE_LANE].count = 0 &
-         outstanding(s) = 0 & s.flip_count = 0 & s.buffer_count = 0 &
+         outstanding(s) = 0 & s.buffer_count = 0 &
+         (forall slot: slot_t do !slot_held(s, slot) endforall) &
          (forall stage: stage_t do isundefined(s.stages[stage].source) endforall) &
          (forall page: page_t do isundefined(s.flights[page].direction) endforall) &
          (forall line: line_t do isundefined(s.owed[line]) endforall);
@@ -869,12 +915,14 @@ begin
       end;
       flip_in := 0;
       for page: page_t do
-        if flip_in = 0 & inputs_allowed(copy, 0, 0, 0, page + 2) then
-          flip_in := page + 2;
+        if flip_in = 0 & inputs_allowed(copy, 0, 0, 0, FLIP_SLOTS + 1 + page) then
+          flip_in := FLIP_SLOTS + 1 + page;
         end;
       end;
-      if flip_in = 0 & inputs_allowed(copy, 0, 0, 0, 1) then
-        flip_in := 1;
+      for slot: slot_t do
+        if flip_in = 0 & inputs_allowed(copy, 0, 0, 0, slot + 1) then
+          flip_in := slot + 1;
+        end;
       end;
       cycle(copy, 0, 0, birsp_in, flip_in);
     end;
@@ -901,8 +949,7 @@ begin
   end;
   undefine slice.owed;
   undefine slice.flights;
-  undefine slice.flip_queue;
-  slice.flip_count := 0;
+  undefine slice.slots;
 end;
 
 ruleset host_in: host_input_t; device_in: device_input_t;
@@ -918,6 +965,12 @@ end;
 invariant "every filter entry lies in a host-bias page"
   forall line: line_t do
     slice.reference[line] != FILTER_I -> page_host(slice, page_of(line))
+  endforall;
+
+invariant "a request waits for a flip slot only while every slot is held"
+  forall t: tracker_index_t do
+    (!isundefined(slice.tracker[t].wait) & slice.tracker[t].wait = WAIT_SLOT) ->
+      forall slot: slot_t do slot_held(slice, slot) endforall
   endforall;
 
 liveness "every request completes"
@@ -942,6 +995,12 @@ cover "an eviction BISnp is owed"
   (exists line: line_t do
      !isundefined(slice.owed[line]) & slice.owed[line] = SNOOP_EVICT
    endexists);
+
+cover "a request waits for a flip slot"
+  FLIP_SLOTS >= PAGE_COUNT |
+  exists t: tracker_index_t do
+    !isundefined(slice.tracker[t].wait) & slice.tracker[t].wait = WAIT_SLOT
+  endexists;
 
 cover "the write buffer is full"
   !BACKGROUND | slice.buffer_count = WRITE_BUFFER_DEPTH;

@@ -24,6 +24,7 @@ pipeline_rmw|pipeline.m|pass||
 pipeline_order|pipeline.m|pass||LINE_COUNT=1 LANE_DEPTH=2
 pipeline_page|pipeline.m|pass||LINES_PER_PAGE=2 FILTER_SETS=2
 pipeline_buffer|pipeline.m|pass||LINE_COUNT=1 BACKGROUND=true
+pipeline_slots|pipeline.m|pass||LINE_COUNT=3 FILTER_SETS=3 TRACKER_ENTRIES=3 FLIP_SLOTS=2 DEVICE_LINES=0 HOST_EVICTS=false
 messages_birsp_data|messages.m|device read returns stale data||RULE_BIRSP_DATA=false
 messages_snoop_write_first|messages.m|device read returns stale data||RULE_SNOOP_WRITE_FIRST=false
 messages_dirty_evict_no_write|messages.m|latest value of every line is kept||RULE_DIRTY_EVICT_NO_WRITE=false
@@ -44,6 +45,7 @@ pipeline_replay_order|pipeline.m|out of arrival order||RULE_REPLAY_ORDER=false D
 pipeline_eviction_compare|pipeline.m|second BISnp owed||RULE_EVICTION_COMPARE=false DRAIN_CYCLES=0
 pipeline_page_compare|pipeline.m|lies in a host-bias page||RULE_PAGE_COMPARE=false LINES_PER_PAGE=2 FILTER_SETS=2 DRAIN_CYCLES=0
 pipeline_flip_channel|pipeline.m|deadlock||RULE_FLIP_CHANNEL=false LINE_COUNT=1 LANE_DEPTH=2 DRAIN_CYCLES=0
+pipeline_any_start|pipeline.m|flip slot only while every slot is held||RULE_ANY_START=false LINE_COUNT=3 FILTER_SETS=3 TRACKER_ENTRIES=3 FLIP_SLOTS=2 DEVICE_LINES=0 HOST_EVICTS=false DRAIN_CYCLES=0
 pipeline_flip_channel_liveness|pipeline.m|liveness property|--deadlock-detection=off|RULE_FLIP_CHANNEL=false LINE_COUNT=1 LANE_DEPTH=2
 '
 
