@@ -323,11 +323,27 @@ device request's own entry, so the line compare stays near
 
 A request can also wait after its lookup. A device request that hits the
 filter waits for its BIRsp, and a request that needs a flip waits for its
-start or end. It replays when released, and looks up again. The slice holds
-eight flip requests. A request that needs a flip while all eight hold other
-pages waits for the start of the flip in slot 0 and then asks again. A
-request that replayed at once would take S1 from the flips that free the
-slots.
+start or end. It replays when released, and looks up again.
+
+The slice holds eight flip requests (slots), merged by page and direction
+and filled lowest first. A slot is held from the request until its start
+is applied at S5. A request that needs a flip and finds a free slot, or a
+slot of its own page and direction, waits for the start of that slot. A
+request that finds every slot held for other flips waits for the next
+start of any slot of its slice, a pending wait that every bit of
+``pending_release`` releases. It then replays from S1, ahead of new
+arrivals like every woken entry, and asks again. If every slot is held
+again by then, it waits for the following start. It replays once for each
+start and never in every cycle, which would take S1 from the flip
+operations that free the slots. Waiting for one chosen slot instead would
+tie a read of an idle bias set to a flip that may wait for the BIRsps of
+another set.
+
+A reset of ``rst_n`` clears the tracker, the slots and the flip sequencer
+together. A request that waits for a slot is dropped with every other
+request of the slice, no flip is asked for on its behalf after the
+release, and no response is sent for it, which the reset of the host link
+with the engine allows.
 
 A flip start applied at S5 changes the bias of its pages for every later
 lookup. Operations of the same pages that are already in S1 to S4 read the
