@@ -318,6 +318,12 @@ slices at once.
   victim's flip is in flight, requests to the new page see host bias, and
   requests to the victim page wait for the end.
 * A slice reports done once no BISnp for a line of the page is owed.
+* Each slice holds up to eight flip requests that have not started. A
+  request that needs a flip while all eight are held for other pages or
+  directions waits for the next flip start of any of them, and then asks
+  again. A host read of a device-bias page whose bias set has no flip in
+  flight is therefore not held up by a flip request whose bias set is busy
+  while other flip requests of its slice start.
 
 Ordering and collisions
 -----------------------
@@ -367,9 +373,11 @@ writes the filter takes the SRAMs for one more cycle.
 An uncontended ``RdShared`` or ``RdOwn`` to a page in host bias, accepted
 at edge n, presents its ordered request no later than edge n + 11 (the
 limit is 12 cycles). A request is contended by the requests of its slice
-that take a lookup cycle ahead of it. A request that waits for a flip, or
-for a flip request of its slice, takes no lookup cycle while it waits, so
-it does not contend with a request to another page.
+that take a lookup cycle ahead of it. A request that waits for a flip
+takes no lookup cycle while it waits, so it does not contend with a
+request to another page. A request that waits because all eight flip
+requests of its slice are held takes one lookup cycle at each flip start
+of that slice, and none in between.
 
 Errors
 ------
@@ -399,6 +407,9 @@ after two edges of its own clock.
   and ``STATUS.ready`` reads 0 until then. BISnps that were owed are
   forgotten: the host link must be reset with the engine, and a BIRsp
   that arrives afterwards with an unknown tag is dropped and counted.
+  Requests that were accepted get no response or completion, those that
+  wait for a flip or a flip request included, and no flip is asked for on
+  their behalf after the release.
   Register values set over the ring are kept on the ring side and loaded
   into the ``clk`` domain again once the reset ends.
 
