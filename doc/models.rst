@@ -51,6 +51,10 @@ Properties
    * - every filter entry lies in a host-bias page
      - pipeline
      - The same rule for the filter contents.
+   * - a request waits for a flip slot only while every slot is held
+     - pipeline
+     - A slot is freed only by a flip start, so this holds exactly when the
+       first start of any slot after a request began to wait wakes it.
    * - device access to a host-held line or host-bias page
      - messages
      - Checked when a device request issues its ordered request.
@@ -271,6 +275,13 @@ which clears the line and owes a BISnp if the line is present. Background
 writes stand for lookups to sets outside the model. They hold no tracker entry
 and never collide with the modelled lines, but they fill the write buffer.
 
+Flip requests wait in ``FLIP_SLOTS`` slots, merged by page and direction and
+filled lowest first, until the sequencer starts them. A request that needs a
+flip and finds every slot held for another page or direction waits for a
+slot. Under ``RULE_ANY_START`` every flip start wakes such requests, and they
+replay and ask again. The sequencer may start any held slot whose page has no
+flip in flight, because flips of other slices can keep any bias set busy.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -286,8 +297,17 @@ and never collide with the modelled lines, but they fill the write buffer.
      - two lines of one page in two filter sets, lanes of one entry
    * - ``pipeline_buffer``
      - one line and background writes, lanes of one entry
+   * - ``pipeline_slots``
+     - three lines in three pages, three filter sets of one way, three
+       tracker entries, two flip request slots, host RdOwn only
 
-All configurations have two tracker entries and a two-entry write buffer.
+All configurations have a two-entry write buffer. All but ``pipeline_slots``
+have two tracker entries and one flip request slot, so there a request to the
+other page, or to its own page in the other direction, finds the slot held.
+With one slot the wait for any start and the wait for slot 0 are the same, so
+only ``pipeline_slots`` tells them apart. It needs a third page and a third
+tracker entry to fill both slots and have one more request find them held, and
+it leaves out device requests and evictions to stay within the time limit.
 
 Rules
 ~~~~~
@@ -330,6 +350,11 @@ Rules
      - Flip commands carried in the host lane queue behind a request that
        needs a tracker entry, while both entries wait on flips. The slice
        deadlocks (the design review's full-tracker case).
+   * - ``RULE_ANY_START``
+     - A request that finds every flip request slot held waits for the next
+       start of any slot, then replays and asks again.
+     - With the wait for the start of slot 0, the start of slot 1 frees a
+       slot while the request still waits (the design review's case Q1).
 
 Decisions
 ~~~~~~~~~
@@ -346,6 +371,15 @@ Decisions
   it will write, because the write is known only at S5.
 * The bias state is read with the lookup in the S1 cycle, from the bias table
   and the transition table together, and carried to S5.
+* A flip request slot is freed when its start is applied, and the start
+  wakes the requests that wait for a slot in the same cycle. A request that
+  finds every slot held at S5 in the cycle of a start is woken by that
+  start. In the design a start takes S5 itself, so the two never meet.
+* A woken request replays from S1 and looks up again before it asks for a
+  slot, so it reads the bias that the start may have changed.
+* The pipeline model merges flip requests by page and direction, as the
+  plan states. The message model keeps one request per page, which is a
+  simplification of the design.
 * A flip is done when the flip lookups of all its lines have passed S5 and no
   BISnp of any kind is owed for a line of its page.
 
@@ -363,19 +397,28 @@ and resets are left out. The lanes are one or two entries deep rather than
 the design's eight. A run at a depth of four with one line passed, but took
 337 s for 1,637,932 states, over the limit.
 
-The model holds S1 only while the write buffer is full, and a request that
-finds every flip request slot taken is not modelled. The slice's two later
-rules (a write that has waited behind one lookup takes the next cycle, and
-such a request waits for the start of slot 0) only add holds and waits, and
-the model's liveness runs cannot show the starvation that they remove,
-because every run ends its arrivals before its drain search.
+The slice has one or two flip request slots rather than eight. The run with
+two slots has no device requests and no evictions, so its bias only ever
+flips to host. The same configuration with one device line ran past the
+limit on four threads: it was stopped at 1,500 s after about 15.1 million
+states with no error, which is not a result. The rule is checked with device
+requests and evictions only at one slot, where it cannot be told from the
+wait for slot 0.
+
+The model holds S1 only while the write buffer is full. The slice's later
+rule that a write which has waited behind one lookup takes the next cycle
+only adds a hold, and the model's liveness runs cannot show the starvation
+that it removes, because every run ends its arrivals before its drain search.
+For the same reason they cannot show the long wait that ``RULE_ANY_START``
+removes. The invariant on waiting requests checks it instead, as a safety
+property.
 
 Results
 -------
 
-``make model`` took 8 min 9 s on the project machine. The passing
-configurations below take about 4 min, the runs with a rule off about 2 min,
-and the compilation of the 27 verifiers the rest.
+``make model`` at commit 4ac771d took 4 min 36 s on the project machine: 164 s
+for the seven passing configurations, 71 s for the 22 runs with a rule off and
+the rest for the compilation of the 29 verifiers.
 
 .. list-table::
    :header-rows: 1
@@ -387,37 +430,44 @@ and the compilation of the 27 verifiers the rest.
      - result
    * - ``messages_bias``
      - 2,594,729
-     - 81
+     - 37
      - pass
    * - ``messages_filter``
      - 932,366
-     - 33
+     - 15
      - pass
    * - ``pipeline_rmw``
-     - 788,327
-     - 94
+     - 770,365
+     - 48
      - pass
    * - ``pipeline_order``
-     - 34,498
-     - 3
+     - 35,786
+     - 2
      - pass
    * - ``pipeline_page``
-     - 200,676
-     - 18
+     - 203,448
+     - 10
      - pass
    * - ``pipeline_buffer``
-     - 59,188
-     - 4
+     - 62,442
+     - 3
+     - pass
+   * - ``pipeline_slots``
+     - 588,444
+     - 49
      - pass
 
-Every rule turned off gave the counterexample named in its table within 40 s.
-``RULE_FLIP_CHANNEL`` was also run with the deadlock check off, and the
-liveness check then failed in both models, which shows that it is not vacuous.
-Cover properties confirm that the passing runs reach a full tracker during a
-flip, a device request waiting for modified data, a DirtyEvict following a
-device request, a BISnp queued behind the grant of its line, an insertion that
-back-invalidates its victim, an eviction BISnp owed for a held line, two
-followers on one line and a full write buffer.
+Every rule turned off gave the counterexample named in its table within 20 s.
+``pipeline_any_start`` failed the invariant on waiting requests after 3,796
+states. ``RULE_FLIP_CHANNEL`` was also run with the deadlock check off, and
+the liveness check then failed in both models, which shows that it is not
+vacuous. Cover properties confirm that the passing runs reach a full tracker
+during a flip, a device request waiting for modified data, a DirtyEvict
+following a device request, a BISnp queued behind the grant of its line, an
+insertion that back-invalidates its victim, an eviction BISnp owed for a held
+line, two followers on one line, a full write buffer and a request waiting for
+a flip request slot (27,552 states of ``pipeline_rmw`` and 24 of
+``pipeline_slots``).
 
 No configuration fails with all rules on.
 
@@ -526,3 +576,13 @@ a line leaves while the host may still hold it.
        BIRsp L0, host RdOwn L0 while that flip is in flight.
      - RdOwn L0 waits for the end of the flip, then asks for a flip back to
        host bias. GrantE L0 transfers only after that flip starts.
+   * - ``flip_slot_any_start``
+     - Host RdOwn to lines of eight device-bias pages of one slice, each in
+       its own bias set, so that the eight flip requests fill slots 0 to 7.
+       The set of slot 0 has a flip to device bias in flight whose BIRsps
+       are held 200 cycles, and the other sets are idle. Then host RdOwn to
+       a device-bias page of a ninth idle set, which reaches S5 while all
+       eight slots are held.
+     - The ninth read replays after the first start of slots 1 to 7, takes
+       the freed slot and is granted within 100 cycles, long before slot 0
+       starts. It takes one lookup cycle for each start while it waits.
