@@ -48,7 +48,9 @@ Runs
        flips of their bias sets, beside a host read of a page in an idle
        set and a latency sample. A latency sample is also taken in each
        slice while eight device reads of the slice wait for a flip with
-       five older flips in flight.
+       five older flips in flight. Release 1.2's testbench patch adds a
+       host read that reaches slice 5 while all eight of its flip requests
+       are held (section Full flip request slots).
      - ``host_to_memory_cycles``, ``slice_lookup_cycles``
    * - ``+test=review``
      - the cases of review findings R1 to R3, R2 also in every slice with
@@ -86,6 +88,32 @@ Runs
 
 The lookups of one slice also run alone as ``+test=slice_rate``, which is
 left out of the default runs, since the bench may have twelve runs at most.
+
+Full flip request slots
+-----------------------
+
+The case of design review finding Q1 comes with release 1.2's testbench
+patch, ``eco/tb.patch``, which make applies to a copy of ``tb/``, and is
+the last case of ``+test=latency``. The host first takes a line of a page
+in bias set 0x80, and a device read of another line of that page starts
+its flip to device bias, whose one BIRsp the host returns 200 cycles after
+the BISnp. Nine host reads then reach slice 5, one per cycle. The first
+eight are of device-bias pages in bias sets 0x80 to 0x87 and take the
+slice's eight flip request slots, the one in set 0x80 behind the slow
+flip. The ninth is of a device-bias page in set 0x88, which has no flip in
+flight, so it must be granted within 100 cycles of its transfer (section
+Rules of the model).
+
+The case checks at the ports that every slot is still held when the ninth
+read is looked up. A device read of another line of each page in sets
+0x81 to 0x87 is taken in the same cycle as the ninth read or later, so
+it is looked up after it. Each must reach memory before the host read of
+its page is granted, which it can do only while the flip of that page to
+host bias has not started. The read in set 0x80 must be granted after
+the slow BIRsp, and the ninth read after the first grant of the reads in
+sets 0x81 to 0x87, which shows that it needed a slot. On release 1.1's
+RTL the ninth read waits 241 cycles and the run fails, which
+``make q1-fails-on-release`` requires.
 
 Rules of the model
 ------------------
