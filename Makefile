@@ -66,6 +66,7 @@ include flow_top.mk
 include handoff.mk
 include tools/xcheck.mk
 include tools/flat.mk
+include tools/eco_bench.mk
 
 
 # cells of the routed levels by the step that added them, for runs/cell_count.rst
