@@ -214,6 +214,17 @@ decided something are beside this file.
      - 0
      - 53.97% of 25,290.5 um2
      - Release 1.1
+   * - release 1.2's testbench patch on release 1.1's RTL,
+       ``make q1-fails-on-release`` at commit 7d069c0
+     - both
+     - RTL, ``+test=latency`` failed at the Q1 case alone, as required
+     -
+     -
+     -
+     -
+     -
+     -
+     - Q1 test
 
 The CI target ``make ci`` ran from a clean clone of commit c29142d with an
 empty ``build/`` and an empty ``HOME`` in 9.6 minutes on 15 cores, in its
