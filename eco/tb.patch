@@ -1,5 +1,5 @@
 diff --git a/tb/dcoh_test_pkg.sv b/tb/dcoh_test_pkg.sv
-index 6a29d2e..e722ba9 100644
+index 6a29d2e..73574ed 100644
 --- a/tb/dcoh_test_pkg.sv
 +++ b/tb/dcoh_test_pkg.sv
 @@ -381,6 +381,7 @@ package dcoh_test_pkg;
@@ -118,8 +118,8 @@ index 6a29d2e..e722ba9 100644
 +          if (probes[index].ord_cycle > last_probe)
 +            last_probe = probes[index].ord_cycle;
 +        end
-+        $display("eight held slots: after the host read was taken, slots 1 to 7 granted in %0d to %0d cycles, slot 0 in %0d, device reads of slot pages at memory in %0d to %0d",
-+          first_grant - read.cycle, last_grant - read.cycle, slot_reads[0].rsp_cycle - read.cycle,
++        $display("eight held slots: after the host read was taken, it was granted in %0d cycles, slots 1 to 7 in %0d to %0d, slot 0 in %0d, device reads of slot pages at memory in %0d to %0d",
++          read.rsp_cycle - read.cycle, first_grant - read.cycle, last_grant - read.cycle, slot_reads[0].rsp_cycle - read.cycle,
 +          first_probe - read.cycle, last_probe - read.cycle);
 +      end
 +
