@@ -215,7 +215,7 @@ decided something are beside this file.
      - 53.97% of 25,290.5 um2
      - Release 1.1
    * - release 1.2's testbench patch on release 1.1's RTL,
-       ``make q1-fails-on-release`` at commit 7d069c0
+       ``make q1-fails-on-release`` at commit 31163fb
      - both
      - RTL, ``+test=latency`` failed at the Q1 case alone, as required
      -

@@ -13,7 +13,7 @@ Release 1.1's RTL
 -----------------
 
 The patched testbench ran on the unpatched ``rtl/`` of branch commit
-7d069c0, whose tree (``fae0ce6``) is that of release 1.1, commit afa8390::
+31163fb, whose tree (``fae0ce6``) is that of release 1.1, commit afa8390::
 
    make q1-fails-on-release
 
@@ -23,7 +23,7 @@ patch there and runs ``+test=latency`` with seed 1 in the simulator
 target requires, and took 1.0 s of wall time with its build on four
 threads. The lines of the case and the end of the run::
 
-   eight held slots: after the host read was taken, slots 1 to 7 granted in 26 to 74 cycles, slot 0 in 223, device reads of slot pages at memory in 13 to 20
+   eight held slots: after the host read was taken, it was granted in 241 cycles, slots 1 to 7 in 26 to 74, slot 0 in 223, device reads of slot pages at memory in 13 to 20
    BENCH FAIL eight held slots: a host read of a device-bias page in an idle bias set waited 241 cycles for its grant while slice 5 held eight flip requests, limit 100
    BENCH FAIL 1 checks failed
    simulation exit 1
@@ -59,14 +59,15 @@ after the slow BIRsp.
 The other cases of the run printed the same lines as the unpatched
 testbench on the same RTL, which passed (``BENCH PASS``). Seeds 2 and 3,
 which move the phase of ``ring_clk``, gave the same failure and figures.
-The same patched testbench in Verilator 5.046, as the sign-off command
-runs it, stopped at the same line with 241 cycles.
+The patch in Verilator 5.046, as the sign-off command runs the testbench,
+stopped at the same line with 241 cycles. These three runs used the patch
+of commit ec64c9d, which differs only in the summary line of the case.
 
 Checks of the checks
 --------------------
 
 With the device reads held back until 30 cycles after the first host read,
-as a trial on a scratch copy of the patched testbench, they reached memory
+as a trial on a scratch copy of the patch of commit ec64c9d, they reached memory
 182 to 250 cycles after the read, and the case reported each of the seven
 slots as possibly free. The check that the read was granted after the
 first of the seven idle slot reads, which fails if its page needed no flip
