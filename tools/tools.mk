@@ -19,3 +19,6 @@ layout_script = $(LAYPNR) -exit -no_init $(1) > $(2) 2>&1
 
 # $(call equivalence,LEVEL_DIR,TOP,NETLIST,SOURCES)
 equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4)
+
+# the functional ECO's stage on the routed slice (eco.mk): laypnr's own netlist update
+SLICE_ECO_SCRIPT := tools/slice_eco.tcl
