@@ -8,12 +8,16 @@ SCAN_BREAK ?= cut
 
 xcheck: xcheck-rtl xcheck-gate
 
+# release 1.2 names the patched RTL and its synthesis
+XCHECK_RTL ?= $(RTL_FILES)
+SLICE_SYNTH_NETLIST ?= $(SLICE)/synth/dcoh_slice.v
+
 xcheck-rtl:
-	tools/xcheck_run.sh xcheck $(CHECKS)/xcheck/rtl - $(RTL_FILES)
+	tools/xcheck_run.sh xcheck $(CHECKS)/xcheck/rtl - $(XCHECK_RTL)
 
 # the RTL spine with eight copies of the synthesized slice
-xcheck-gate: $(SLICE)/synth/dcoh_slice.v
-	tools/xcheck_run.sh xcheck $(CHECKS)/xcheck/gate $< $(RTL_FILES)
+xcheck-gate: $(SLICE_SYNTH_NETLIST)
+	tools/xcheck_run.sh xcheck $(CHECKS)/xcheck/gate $< $(XCHECK_RTL)
 
 # the bad case, which must fail, with the fatal flag of the spine left out of the reset
 xcheck-bad:
@@ -62,7 +66,7 @@ SLICE_DEF ?= $(SLICE)/final/dcoh_slice.def
 TOP_DEF ?= $(TOP)/final/dcoh.def
 SLICE_REPORT ?= build/signoff/dcoh_slice/report.json
 TOP_REPORT ?= build/signoff/dcoh/report.json
-NETLISTS = --slice $(SLICE)/final/dcoh_slice.v --top $(TOP)/final/dcoh.v
+NETLISTS ?= --slice $(SLICE)/final/dcoh_slice.v --top $(TOP)/final/dcoh.v
 
 .PHONY: slice-utilization channel-widths hold-buffer-share slvt-share ir-drop-sum
 .PHONY: slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails slvt-share-bad-fails
@@ -83,10 +87,10 @@ ir-drop-sum:
 # The final netlists, or the synthesized ones while a level is not routed. These checks
 # name no netlist as a prerequisite, so that they never start synthesis or the layout.
 count-cells:
-	python3 scripts/count_cells.py --check cells $(NETLISTS) --slice-synth $(SLICE)/synth/dcoh_slice.v --top-synth $(TOP)/synth/dcoh.v
+	python3 scripts/count_cells.py --check cells $(NETLISTS) --slice-synth $(SLICE_SYNTH_NETLIST) --top-synth $(TOP)/synth/dcoh.v
 
 slvt-share:
-	python3 scripts/count_cells.py --check slvt $(NETLISTS) --slice-synth $(SLICE)/synth/dcoh_slice.v --top-synth $(TOP)/synth/dcoh.v
+	python3 scripts/count_cells.py --check slvt $(NETLISTS) --slice-synth $(SLICE_SYNTH_NETLIST) --top-synth $(TOP)/synth/dcoh.v
 
 slice-utilization-bad-fails:
 	$(call must_miss,python3 scripts/check_targets.py utilization --def tests/cases/utilization_bad/dcoh_slice.def,slice-utilization: FAIL)
