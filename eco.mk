@@ -45,12 +45,12 @@ eco-synth: $(ECO_SYNTH)
 # The plan: the registers whose next state changed, and the gates that come and go, from the
 # release's synthesis and the patched one; then the target netlist of the routed slice with
 # the changed cones' logic brought in.
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-ECO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ECO_LEFS := $(ECO_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ECO_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(ECO_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ECO_PLATFORM)/lef/fakeram_256x128.lef \
+	$(ECO_PLATFORM)/lef/fakeram_256x64.lef
 ECO_LIBS := $(sort $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,\
-	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
+	$(wildcard $(ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 
 $(ECO)/plan.json $(ECO)/plan.txt &: $(ECO_SYNTH) $(SLICE)/synth/dcoh_slice.v scripts/eco_diff.py
 	python3 scripts/eco_diff.py --lef $(ECO_LEFS) --lib $(ECO_LIBS) --old $(SLICE)/synth/dcoh_slice.v \
