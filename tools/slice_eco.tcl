@@ -35,6 +35,10 @@ proc eco_timing {label} {
 }
 eco_timing start
 
+# Hold buffers stay out of the ECO's repair: as rebuffers for setup they put 80 to 100 ps
+# delay cells on paths that the edit shares with untouched logic.
+set_dont_use [get_lib_cells */HB*]
+
 # the netlist edit; the new cells are repaired on global routes where the edit cost slack
 update_layout -setup_margin $::env(SETUP_SLACK_MARGIN) $::env(ECO_NETLIST)
 
