@@ -7,12 +7,16 @@ slice's six-entry output queues and the two rules of S1 that came with them
 (commit e7ee291), the wrapped scan bypass of the reset synchronizers
 (commits 54d9f64 and 24d44f6), the order of the top level's scan chains
 (commit 0642355) and the clock tree of release 1.1 (commits 1df87e7 and
-412edd5). Each review worked concrete cases through the design, and every
-finding below was shown with a failing case. R1 to R11 come from the first
-review, C1 to C6 from the second, T1 to T3 from the review of the clock
-tree, and Q1, B1 and B2 from the fourth. The fixes are part of Design
-specification, Interface specification and Physical design, except where a
-row says that its fix is not made.
+412edd5). A fifth review took the functional ECO of release 1.2: the rule
+for a request that finds every flip request slot held (Design specification
+and Interface specification, commits 5ee2c34 and f42fd0b),
+``eco/rtl.patch``, ``eco/tb.patch`` and the ECO stage on release 1.1's
+routed slice. Each review worked concrete cases through the design, and
+every finding below was shown with a failing case. R1 to R11 come from the
+first review, C1 to C6 from the second, T1 to T3 from the review of the
+clock tree, Q1, B1 and B2 from the fourth, and E1 and E2 from the fifth.
+The fixes are part of Design specification, Interface specification and
+Physical design, except where a row says that its fix is not made.
 
 .. list-table::
    :header-rows: 1
@@ -212,15 +216,15 @@ row says that its fix is not made.
        a read of an idle set, while other flip requests of its slice wait
        for their sets (Testbench, section Rules of the model), then fails.
      - low
-     - Not made, since release 1.1 changes no function. A request that
-       finds every slot held should wait for the next start of any slot,
-       as a pending wait whose target every bit of
-       ``pending_release`` releases (``dcoh_slice_update``,
-       ``dcoh_tracker``). Each waiting request then replays once for each
-       start, not in every cycle, so S1 stays free for the flips.
-     - none yet. It needs a ``+test=latency`` case with all eight slots of
-       one slice held and slot 0 behind a flip of its set with BIRsps at
-       200 cycles. Reasoned through, not run.
+     - Made in release 1.2 (``eco/rtl.patch``). A request that finds every
+       slot held stores bit 3 of its pending wait target
+       (``dcoh_slice_update``), and ``dcoh_tracker`` releases such a wait
+       on any bit of ``pending_release``, so it replays once for each start
+       of any slot of its slice.
+     - the "eight held slots" case of ``+test=latency``
+       (``eco/tb.patch``), which fails on release 1.1's RTL (run record Q1
+       test) and passes on release 1.2's with the read granted in 88
+       cycles against the limit of 100
    * - B1
      - ``rst_n`` falls 150 ps before an edge of ``clk``. The only path
        from it to the readies and valids of the data ports runs through
@@ -263,6 +267,51 @@ row says that its fix is not made.
        budgets, and Flat timing).
      - ``make flat-timing`` without the exception, both corners and modes
        (run record Release 1.1)
+   * - E1
+     - The routed ECO slice keeps little setup margin at the slow corner.
+       Before repair the ECO stage read -218.3 ps at
+       ``u_tracker.state[16]``, on the new wake path from the S5 start
+       through the eight slot page compares and the OR of
+       ``pending_release`` into every entry's state. The repair resized 175
+       new cells and inserted 331 buffers, among them ``HB1xp67`` cells
+       (``rebuffer9188`` and ``rebuffer9189``, 78 and 101 ps) on the
+       untouched path from ``u_lookup.g_stage[5].u_info.q[69]`` to
+       ``u_write_buffer.g_slot[0].u_rows.q[165]``. The stage's final report
+       gives a worst slack of 9.04 ps on that path, where the worst path of
+       release 1.1's final report had 64.63 ps, and the slice has
+       192 more ``HB`` cells (3,960 against 3,768).
+     - medium
+     - Not made. The wait on any start can be released from
+       ``late_pending_release``, which takes the page compare off the entry
+       state at the cost of one cycle per start and misses no start, since
+       a pending wait and a start never share the S5 cycle. Setup repair
+       should not use the hold buffer cells.
+     - the ECO stage's final timing report (flow extraction). Sign-off
+       timing of the ECO's own configuration was not run in this review.
+   * - E2
+     - A start wakes every request that waits for any slot, and only one
+       of them can take the freed slot. With 24 tracker entries and eight
+       held slots, each held by at least one waiting entry, up to 17
+       entries replay for one start (16 waiting for any slot and those of
+       the started slot), which is 17 lookup cycles of S1 per start. In a
+       case with slice 5's eight slots held behind flips whose BIRsps take
+       300 cycles and 40 host reads of device-bias pages in idle bias sets
+       behind them, release 1.2 replayed 469 times against 159 on release
+       1.1, granted the reads 604 cycles after their transfer on average
+       against 493, and the one that waited longest after 1,142 cycles
+       against 950.
+       Flips still take S1 at least every fourth cycle, so there is no
+       livelock, and every read was granted. The freed slot goes to
+       whichever request reaches S5 first, a new request already in S2 to
+       S4 or the next replay in round-robin order, not to the oldest
+       waiter. No same-line order depends on it.
+     - low
+     - Not made. Waking one waiting request per start, the oldest, would
+       keep the gain for a read of an idle set and remove the repeated
+       lookups.
+     - nothing in the project. The figures come from a scratch case of
+       the simulator on the patched RTL and on release 1.1's, with a
+       monitor on slice 5's tracker and S1.
 
 The fourth review worked the following cases through and found no other
 failure. Which of them ran in the simulator is said with each.
@@ -359,3 +408,68 @@ taps' line of 330 ps lies 0.4 ps under its own basis, which the trial's
 earlier taps (about 317 ps on the flow's extraction) cover. This tree was
 reasoned through from the recorded figures, and none of its cases was run
 here.
+
+The fifth review worked the following cases through and found no other
+failure. Which of them ran in the simulator is said with each.
+
+Same-line requests keep their arrival order. A request that waits for any
+slot reached S5 only after the older entries of its line retired, so it is
+the oldest of its line, and S1 skips the line compare for its replay by
+design. Later requests of the line follow it as the youngest entry of the
+line and are released only by its retirement, not by a start, so only one
+entry of a line is ever ready. A device write and a device read behind a
+waiting host read of the same line, and 48 reads of which many waited for
+a slot, passed the testbench's order checks (scratch cases on the patched
+RTL).
+
+A wait cannot begin in the cycle of the start that it should see. A flip
+start and a request that needs a flip are both outcomes of S5, which holds
+one operation, so ``pending_release`` is 0 in every cycle in which such a
+wait begins, and the copies ``late_wait`` and ``late_pending_release`` add
+nothing for this kind of wait. A start one cycle earlier has already
+cleared its slot when the request is decided, and a start one cycle later
+finds the entry waiting. A request waits for any slot only when all eight
+are held, each by at least one waiting entry, and every held slot is sent
+to the flip sequencer and started, or released by the start of another
+slice's flip of the same page and direction, so eight starts are still due.
+A start while a woken request is in S1 to S4 frees its slot before the
+request reaches S5, and the request takes it unless an operation ahead of
+it did, in which case it waits for one of the eight starts still due. The
+scratch cases above, with up to 16 requests waiting for any slot, granted
+every read.
+
+A reset of ``rst_n`` clears the tracker, the slots and the flip sequencer.
+With 12 requests of slice 5 waiting for any slot when the reset was
+asserted, the slice asked for no flip in the 400 cycles after the sweep and
+granted a new host read of a device-bias page in 32 cycles, alone and with
+``ring_rst_n``. A reset of ``ring_rst_n`` alone touches only the slice's
+status registers, and all 20 reads were granted after it (scratch cases on
+the patched RTL).
+
+Every test of the testbench's list ran on the patched RTL with seed 1.
+All passed except ``+test=resets``, which stopped at its own precondition
+that a BISnp be owed when ``rst_n`` falls, exactly as on release 1.1's RTL
+in the same simulator (see the fourth review). The workload and
+back-invalidate figures were unchanged (2.000 requests and 1.000
+back-invalidates per cycle, tracker peak 7). The "eight held slots" case
+granted the read in 88 cycles with seeds 1 to 8, 12 cycles inside its
+limit, with one request waiting for a slot. The routed ECO netlist of the
+slice, simulated in all eight slices with the kit's cell models, gave the
+same line for that case and the same grant cycles as the RTL in the
+scratch cases with 16 and 40 waiting reads.
+
+The ECO stage moved and resized no start cell and added no register. The
+11,309 scan flops read their scan input from the same flop with the same
+polarity as in release 1.1, traced through buffers and inverters, although
+66 of them now read it through buffers of the ECO's repair, whose timing in
+shift was not checked. The netlist has the same 563 clock buffers and 575
+clock gates as release 1.1, and no clock net was compared in the layout.
+The stage's own timing after repair reported a hold slack of 6.04 ps at the
+fast corner and no hold violation, and no timing of the new cells was run
+in this review on either database beyond the reports quoted in E1. The
+plan of the stage counts 8 register inputs with a changed function, though
+the rule changes the wake of all 24 entries, because its random patterns
+almost never make a start page equal a slot page. The simulation of the
+routed netlist above covers the entries that took part, which included
+reused ones, but no equivalence check of that netlist against the patched
+RTL was run in this review.
