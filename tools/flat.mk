@@ -79,3 +79,17 @@ clock-figures-bad-fails:
 	sed -n 's/^\(.*[a-z]\)  *[0-9.]* ps  limit .* FAIL .*/\1/p' $(FLAT)/bad/clocks/clock-slow.txt \
 	  | diff - tests/cases/clocks_bad/expected_clocks.txt
 	@echo "the clock figures fail on the bad case as expected"
+
+# Worst setup slack into the tracker at the slow corner, on one slice netlist and its
+# sign-off extraction: release 1.2's by default, release 1.1's with the variables set.
+WAKE_NETLIST ?= build/signoff/dcoh_slice_eco/layout/final.v
+WAKE_SPEF ?= build/signoff/dcoh_slice_eco/parasitics/SS.spef
+WAKE_OUT ?= build/checks/wake_path
+
+.PHONY: wake-path
+wake-path:
+	rm -rf $(WAKE_OUT)
+	mkdir -p $(WAKE_OUT)
+	FLAT_LIBS="$$($(call flat_libs,slow))" SLICE_NETLIST=$(WAKE_NETLIST) SLICE_SPEF=$(WAKE_SPEF) PROJECT_ROOT=$(CURDIR) \
+	  WAKE_REPORT=$(WAKE_OUT)/summary.txt $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/wake_path.tcl > $(WAKE_OUT)/paths.txt 2>&1
+	cat $(WAKE_OUT)/summary.txt
