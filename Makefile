@@ -94,8 +94,8 @@ model:
 
 include flow.mk
 include flow_top.mk
-include handoff.mk
 include eco.mk
+include handoff.mk
 include tools/xcheck.mk
 include tools/flat.mk
 include tools/eco_bench.mk

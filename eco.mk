@@ -116,17 +116,20 @@ ECO_TOP := $(ECO)/top
 ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/dcoh/base
 ECO_TOP_FINAL := $(ECO_TOP)/final
 
-$(ECO)/top.sum: $(TOP_FINAL)/dcoh.def $(ECO_SLICE_FINAL)/dcoh_slice.gds $(ECO_SLICE_VIEWS) flow/top/config.mk FORCE
+$(ECO)/top.sum: $(TOP_FINAL)/dcoh.def $(ECO_SLICE_FINAL)/dcoh_slice.gds $(ECO_SLICE_VIEWS) flow/top/config.mk eco.mk FORCE
 	$(checksum)
 
 $(ECO_TOP_FINAL)/dcoh.def $(ECO_TOP_FINAL)/dcoh.gds &: $(ECO)/top.sum
 	rm -rf $(ECO_TOP)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_FINAL) $(ECO_TOP)/orfs/logs/asap7/dcoh/base
-	cp $(TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
+	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ECO_TOP_RESULTS)/
 	$(call layout,flow/top/config.mk,$(ECO_TOP)/orfs,do-gds ADDITIONAL_GDS=$(abspath $(ECO_SLICE_FINAL)/dcoh_slice.gds) \
 	  SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS_DIR))) > $(ECO_TOP)/gds.log 2>&1 || (tail -30 $(ECO_TOP)/gds.log; exit 1)
 	cp $(TOP_FINAL)/dcoh.def $(TOP_FINAL)/dcoh.v $(TOP_FINAL)/dcoh.sdc $(TOP_FINAL)/dcoh.spef $(ECO_TOP_FINAL)/
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/dcoh.gds
+
+$(ECO_TOP_FINAL)/dcoh.v $(ECO_TOP_FINAL)/dcoh.spef $(ECO_TOP_FINAL)/dcoh.sdc: $(ECO_TOP_FINAL)/dcoh.def
+	@test -f $@
 
 eco-top: $(ECO_TOP_FINAL)/dcoh.gds
 

@@ -1,61 +1,60 @@
 # Views of the engine and of its slice for chip integration, gathered into build/handoff from
-# the routed databases of both levels.
+# the routed databases of both levels. Release 1.2 hands off the patched layouts of eco.mk:
+# release 1.1's top level with the ECO's slice.
 
 .PHONY: handoff views-top check-views check-views-bad-fails
 
 HANDOFF := build/handoff
 CORNER_NAMES := slow typical fast
+HANDOFF_SLICE := $(ECO_SLICE)
+HANDOFF_TOP := $(ECO_TOP)
 
 # the engine's abstract and timing views, each corner in a session of its own
-TOP_VIEWS := $(TOP)/views/dcoh.lef $(foreach corner,$(CORNER_NAMES),$(TOP)/views/dcoh_$(corner).lib)
+TOP_VIEWS := $(HANDOFF_TOP)/views/dcoh.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF_TOP)/views/dcoh_$(corner).lib)
 
-$(TOP)/views.sum: $(TOP_FINAL)/dcoh.def $(SLICE_VIEWS) constraints/dcoh.sdc flow/top/views.tcl flow/least_period.tcl FORCE
+$(HANDOFF_TOP)/views.sum: $(HANDOFF_TOP)/final/dcoh.def $(HANDOFF_SLICE)/views/dcoh_slice.lef \
+	$(foreach corner,$(CORNER_NAMES),$(HANDOFF_SLICE)/views/dcoh_slice_$(corner).lib) constraints/dcoh.sdc \
+	flow/top/views.tcl flow/least_period.tcl FORCE
 	$(checksum)
 
 # The top level's flow times two corners, so the typical one is listed here. The platform's
 # list is named for the flow's own make to expand.
-TOP_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $(abspath $(SLICE)/views/dcoh_slice_typical.lib)'
+TOP_TYPICAL_LIBS := '$$(TC_NLDM_LIB_FILES) $(abspath $(HANDOFF_SLICE)/views/dcoh_slice_typical.lib)'
 
-$(TOP_VIEWS) &: $(TOP)/views.sum
-	mkdir -p $(TOP)/views
-	$(foreach corner,$(CORNER_NAMES),$(call top_layout,run CORNERS=$(corner) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS) \
-	  VIEWS_DIR=$(abspath $(TOP)/views) RUN_SCRIPT=$(abspath flow/top/views.tcl) RUN_LOG_NAME_STEM=views_$(corner))$(newline))
+$(TOP_VIEWS) &: $(HANDOFF_TOP)/views.sum
+	mkdir -p $(HANDOFF_TOP)/views
+	$(foreach corner,$(CORNER_NAMES),$(call layout,flow/top/config.mk,$(HANDOFF_TOP)/orfs,run CORNERS=$(corner) \
+	  SLICE_VIEWS=$(abspath $(HANDOFF_SLICE)/views) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS) NUM_CORES=$(TOP_NUM_CORES) \
+	  VIEWS_DIR=$(abspath $(HANDOFF_TOP)/views) RUN_SCRIPT=$(abspath flow/top/views.tcl) RUN_LOG_NAME_STEM=views_$(corner))$(newline))
 
 views-top: $(TOP_VIEWS)
 
 # The flow extracts one set of parasitics. The slow and fast ones are the sign-off
 # command's extraction, which a whole sign-off run leaves behind; where it is missing or
 # older than the layout, that step alone is run.
-SLICE_EXTRACTION ?= build/signoff/dcoh_slice/parasitics
-TOP_EXTRACTION ?= build/signoff/dcoh/parasitics
+SLICE_EXTRACTION ?= build/signoff/dcoh_slice_eco/parasitics
+TOP_EXTRACTION ?= build/signoff/dcoh_eco/parasitics
 
-$(SLICE_EXTRACTION)/SS.spef $(SLICE_EXTRACTION)/FF.spef &: $(SLICE)/final/dcoh_slice.def
-	$(SIGNOFF) run signoff/dcoh_slice.toml --only parasitics --out $(dir $(SLICE_EXTRACTION)) -j $(JOBS)
+$(SLICE_EXTRACTION)/SS.spef $(SLICE_EXTRACTION)/FF.spef &: $(HANDOFF_SLICE)/final/dcoh_slice.def
+	$(SIGNOFF) run signoff/dcoh_slice_eco.toml --only parasitics --out $(dir $(SLICE_EXTRACTION)) -j $(JOBS)
 
-$(TOP_EXTRACTION)/SS.spef $(TOP_EXTRACTION)/FF.spef &: $(TOP_FINAL)/dcoh.def
-	$(SIGNOFF) run signoff/dcoh.toml --only parasitics --out $(dir $(TOP_EXTRACTION)) -j $(JOBS)
-
-# the netlists and parasitics that each level's last stage writes beside its DEF
-$(SLICE)/final/dcoh_slice.v $(SLICE)/final/dcoh_slice.spef: $(SLICE)/final/dcoh_slice.def
-	test -f $@
-
-$(TOP_FINAL)/dcoh.spef: $(TOP_FINAL)/dcoh.def
-	test -f $@
+$(TOP_EXTRACTION)/SS.spef $(TOP_EXTRACTION)/FF.spef &: $(HANDOFF_TOP)/final/dcoh.def
+	$(SIGNOFF) run signoff/dcoh_eco.toml --only parasitics --out $(dir $(TOP_EXTRACTION)) -j $(JOBS)
 
 # hand-off file and its source
 HANDOFF_FILES := \
-	gds/dcoh.gds:$(TOP_FINAL)/dcoh.gds \
-	gds/dcoh_slice.gds:$(SLICE)/final/dcoh_slice.gds \
-	lef/dcoh.lef:$(TOP)/views/dcoh.lef \
-	lef/dcoh_slice.lef:$(SLICE)/views/dcoh_slice.lef \
-	$(foreach corner,$(CORNER_NAMES),lib/dcoh_$(corner).lib:$(TOP)/views/dcoh_$(corner).lib \
-	  lib/dcoh_slice_$(corner).lib:$(SLICE)/views/dcoh_slice_$(corner).lib) \
-	netlist/dcoh.v:$(TOP_FINAL)/dcoh.v \
-	netlist/dcoh_slice.v:$(SLICE)/final/dcoh_slice.v \
-	spef/dcoh_typical.spef:$(TOP_FINAL)/dcoh.spef \
+	gds/dcoh.gds:$(HANDOFF_TOP)/final/dcoh.gds \
+	gds/dcoh_slice.gds:$(HANDOFF_SLICE)/final/dcoh_slice.gds \
+	lef/dcoh.lef:$(HANDOFF_TOP)/views/dcoh.lef \
+	lef/dcoh_slice.lef:$(HANDOFF_SLICE)/views/dcoh_slice.lef \
+	$(foreach corner,$(CORNER_NAMES),lib/dcoh_$(corner).lib:$(HANDOFF_TOP)/views/dcoh_$(corner).lib \
+	  lib/dcoh_slice_$(corner).lib:$(HANDOFF_SLICE)/views/dcoh_slice_$(corner).lib) \
+	netlist/dcoh.v:$(HANDOFF_TOP)/final/dcoh.v \
+	netlist/dcoh_slice.v:$(HANDOFF_SLICE)/final/dcoh_slice.v \
+	spef/dcoh_typical.spef:$(HANDOFF_TOP)/final/dcoh.spef \
 	spef/dcoh_slow.spef:$(TOP_EXTRACTION)/SS.spef \
 	spef/dcoh_fast.spef:$(TOP_EXTRACTION)/FF.spef \
-	spef/dcoh_slice_typical.spef:$(SLICE)/final/dcoh_slice.spef \
+	spef/dcoh_slice_typical.spef:$(HANDOFF_SLICE)/final/dcoh_slice.spef \
 	spef/dcoh_slice_slow.spef:$(SLICE_EXTRACTION)/SS.spef \
 	spef/dcoh_slice_fast.spef:$(SLICE_EXTRACTION)/FF.spef \
 	$(foreach file,dcoh.sdc dcoh_func.sdc dcoh_shift.sdc dcoh_slice.sdc dcoh_slice_func.sdc dcoh_slice_shift.sdc,\
@@ -76,9 +75,9 @@ handoff: $(HANDOFF_TARGETS) check-views check-views-bad-fails
 # The routed slice's clock insertion at each corner, timed as its views were.
 SLICE_CLOCKS := $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/check/slice_clock_$(corner).txt)
 
-$(SLICE_CLOCKS) &: $(SLICE)/final/dcoh_slice.def constraints/dcoh_slice_views.sdc flow/slice/clock_insertion.tcl
+$(SLICE_CLOCKS) &: $(HANDOFF_SLICE)/final/dcoh_slice.def constraints/dcoh_slice_views.sdc flow/slice/clock_insertion.tcl
 	mkdir -p $(HANDOFF)/check
-	$(foreach corner,$(CORNER_NAMES),$(call layout,flow/slice/config.mk,$(SLICE)/orfs,run CORNERS=$(corner) \
+	$(foreach corner,$(CORNER_NAMES),$(call layout,flow/slice/config.mk,$(HANDOFF_SLICE)/orfs,run CORNERS=$(corner) \
 	  CLOCK_REPORT=$(abspath $(HANDOFF)/check/slice_clock_$(corner).txt) RUN_SCRIPT=$(abspath flow/slice/clock_insertion.tcl) \
 	  RUN_LOG_NAME_STEM=clock_insertion_$(corner)) > $(HANDOFF)/check/slice_clock_$(corner).log 2>&1$(newline))
 
@@ -92,9 +91,9 @@ check_views = python3 scripts/check_views.py \
 
 VIEWS_GOOD := $(HANDOFF)/check/good
 VIEWS_BAD := $(HANDOFF)/check/bad
-VIEWS_INPUTS := dcoh_slice.def:$(SLICE)/final/dcoh_slice.def dcoh_slice.lef:$(HANDOFF)/lef/dcoh_slice.lef \
+VIEWS_INPUTS := dcoh_slice.def:$(HANDOFF_SLICE)/final/dcoh_slice.def dcoh_slice.lef:$(HANDOFF)/lef/dcoh_slice.lef \
 	$(foreach corner,$(CORNER_NAMES),dcoh_slice_$(corner).lib:$(HANDOFF)/lib/dcoh_slice_$(corner).lib) \
-	dcoh.def:$(TOP_FINAL)/dcoh.def dcoh.lef:$(HANDOFF)/lef/dcoh.lef \
+	dcoh.def:$(HANDOFF_TOP)/final/dcoh.def dcoh.lef:$(HANDOFF)/lef/dcoh.lef \
 	$(foreach corner,$(CORNER_NAMES),dcoh_$(corner).lib:$(HANDOFF)/lib/dcoh_$(corner).lib)
 
 check-views: $(HANDOFF_TARGETS) $(SLICE_CLOCKS)
