@@ -1000,6 +1000,135 @@ hop from ``u_slice7`` into the spine starts half a period after the edge
 and needs no latch of its own. No chain ends on the first stage of a
 synchronizer.
 
+Functional ECO
+--------------
+
+Release 1.2 changes the function of the slice after release 1.1 was signed
+off: a request that finds every flip request slot held waits for the next
+start of any slot (Design specification, flip request slots; design review
+Q1). The change is made as an ECO on release 1.1's routed slice, so that
+the outline, the pins and every cell that still serves stay where they
+were, and the top level keeps its layout. ``rtl/`` and ``tb/`` stay as
+release 1.1 froze them. The fix is ``eco/rtl.patch`` and its test
+``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``.
+
+Stages
+~~~~~~
+
+``eco.mk`` runs the ECO in these stages, each again when its inputs'
+content changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - target
+     - stage
+   * - ``eco-sources``
+     - the patched copy of ``rtl/`` and ``tb/``
+   * - ``eco-synth``
+     - synthesis of the patched slice with release 1.1's synthesis script
+       and constraints
+   * - ``eco-plan``
+     - the plan from the synthesized difference (``scripts/eco_diff.py``),
+       and the target netlist (``scripts/eco_netlist.py``): release 1.1's
+       routed netlist, with its registers, clock tree, clock gates, scan
+       chains, lockup latches and SRAM clock buffers, whose data inputs are
+       driven by the logic of the patched synthesis
+   * - ``eco-slice``
+     - the router's ECO on release 1.1's routed database (``6_1_fill``),
+       then the stock final report and GDS in the ECO's own work folder
+   * - ``eco-views``
+     - the slice's LEF and Liberty views, each corner in a session of its
+       own, and the LEF compared with release 1.1's
+       (``scripts/compare_lef.py``: size, class, pins in order, their
+       directions and shapes)
+   * - ``eco-top``
+     - release 1.1's routed top level, with its GDS merged again with the
+       patched slice's
+   * - ``eco-frozen-check``
+     - the removed start cells against the list in
+       ``signoff/dcoh_slice_eco.frozen.toml`` (written by
+       ``make eco-frozen``)
+
+The layout stage removes the fillers, locks every start cell, and lets the
+router take on the target netlist. It keeps each cell and wire that still
+serves, removes the gates that nothing reads any more, places the new
+gates in free sites and routes them globally. Repair at global routing
+then sizes and buffers the new cells where the edit cost slack, with a
+setup margin of 10 ps and the hold buffer cells ``HB*`` kept out: as
+setup buffers they put 80 to 100 ps on paths that the edit shares with
+untouched logic (design review E1). Detailed routing reroutes the changed
+nets and keeps the other wires. One round of repair on the routed,
+extracted layout follows at both corners, with a hold margin just under 0
+so that endpoints that meet hold narrowly are not padded. The fillers are
+then laid again, and the stage stops if any start cell moved. The SRAM
+clock pins, the flops' clock and scan pins and the clock gates' enables
+belong to the layout and are never rewired.
+
+Plan and targets
+~~~~~~~~~~~~~~~~
+
+The plan comes from the synthesized difference of release 1.1's synthesis
+(32,849 cells) and the patched one (33,839 cells), compared function by
+function on 9,216 random patterns (``build/eco/plan.txt``). The patched
+synthesis has 515 gates whose function release 1.1 lacks, 55 of them
+inverters of existing nets, and release 1.1's synthesis has 162 gates that
+the patched logic no longer uses. No register is added or removed. The
+patterns found a changed next state at 8 of the tracker's 48 state bits.
+They seldom reach a flip need with all eight slots held, so they miss part
+of the change, and the RTL gives the full set of changed cones: the state
+of each of the 24 tracker entries (through the wake of a pending wait),
+bit 3 of each entry's wait target, and bit 3 of ``late_wait_target``. No
+scan chain, clock gate or clock net changes.
+
+The wake path of each entry gains the OR of the eight ``pending_release``
+bits and a select on bit 3 of the target, about two gate levels or 40 ps
+at the slow corner, out of the 96.3 ps of slack that the tracker's state
+had in release 1.1 (``make wake-path`` on release 1.1's sign-off
+extraction).
+
+The plan sets the ECO's own targets as goals of the sign-off command on
+the frozen check's figures (``signoff/dcoh_slice_eco.toml``). They allow
+one repair buffer or resize for each new gate, each removed gate of the
+plan, and four changed nets for each added or removed gate. No start cell
+may move or change its size. The top level's configuration
+(``signoff/dcoh_eco.toml``) allows no change of its database at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - planned bound
+     - measured, ECO stage of release 1.2
+   * - cells added
+     - at most 1,030
+     - 1,006
+   * - cells removed
+     - at most 162
+     - 155
+   * - start cells resized
+     - 0
+     - 0
+   * - start cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 2,708
+     - 2,306
+   * - registers added
+     - 0
+     - 0
+
+The measured figures are the sign-off command's frozen check on the layout
+that ``make eco-slice`` built (run record Release 1.2). Of the 1,006 added
+cells, 623 are the new logic as the router took it on (491 gates of the
+patched synthesis and 132 that the router added to join them), and 383 are
+repair buffers (13 for slew and capacitance, 370 for setup). A first run of the stage, before the hold buffer cells were kept
+out of its repair, added 967 cells, 192 of them ``HB1xp67``; the goals
+were set from the plan after that run.
+
 Checks
 ------
 
