@@ -24,3 +24,20 @@ q1-fails-on-release:
 	  && grep -q '^BENCH FAIL eight held slots: a host read of a device-bias page in an idle bias set waited [0-9]* cycles' $(Q1_RELEASE)/sim.log \
 	  && grep -q '^BENCH FAIL 1 checks failed' $(Q1_RELEASE)/sim.log \
 	  && echo "$@: the latency run fails at the Q1 case alone, as it must on release 1.1"
+
+# Release 1.2's testbench on release 1.2's RTL, both from the patched copy of eco.mk: the
+# latency run must pass, the Q1 case included.
+Q1_ECO := build/eco/q1_eco
+
+.PHONY: q1-passes-on-eco
+q1-passes-on-eco: eco-sources
+	rm -rf $(Q1_ECO)
+	mkdir -p $(Q1_ECO)
+	printf '%s\n' $(ECO_RTL_FILES) $(addprefix $(ECO_SRC)/,$(ECO_BENCH_FILES)) $(addprefix -v ,$(ECO_CELLS)) > $(Q1_ECO)/files.f
+	@$(POPPY) sim -f $(Q1_ECO)/files.f --top dcoh_tb --seed 1 --timescale 1ns/1ps \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify +test=latency \
+	  > $(Q1_ECO)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(BENCH|FIGURE|eight held slots)' $(Q1_ECO)/sim.log; \
+	  echo "simulation exit $$status"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(Q1_ECO)/sim.log \
+	  && echo "$@: the latency run passes, the Q1 case included"
