@@ -16,7 +16,7 @@ CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp
 ci:
-	scripts/run_lanes.sh "JOBS=6 function-top-eco" "JOBS=4 lock function-slice-eco q1-fails-on-release" \
+	scripts/run_lanes.sh "JOBS=6 function-top-eco" "JOBS=4 lock function-slice-eco q1-fails-on-release q1-passes-on-eco" \
 	  "LAYOUT_CORES=5 JOBS=5 $(CI_FLOW_STEPS)"
 
 # Release 1.2: every level from a clean checkout to GDS (release 1.1's layouts, then the

@@ -72,4 +72,27 @@ as a trial on a scratch copy of the patch of commit ec64c9d, they reached memory
 slots as possibly free. The check that the read was granted after the
 first of the seven idle slot reads, which fails if its page needed no flip
 request slot, has not been seen to fail, because no run gave the read a
-page in host bias. The patched test has not yet run on release 1.2's RTL.
+page in host bias.
+
+Release 1.2's RTL
+-----------------
+
+The same patched testbench ran on release 1.2's RTL, ``rtl/`` with
+``eco/rtl.patch`` applied (commit 1e0ca17 and later), from the patched copy
+of ``eco.mk``::
+
+   make q1-passes-on-eco
+
+The latency run passed with seed 1 in 1.1 s of wall time, build included.
+The case's line::
+
+   eight held slots: after the host read was taken, it was granted in 88 cycles, slots 1 to 7 in 26 to 75, slot 0 in 222, device reads of slot pages at memory in 13 to 20
+   BENCH PASS
+
+The read is granted in 88 cycles, 12 under the limit. It replays at each
+start of slots 1 to 7, and the freed slot goes to whichever request reaches
+S5 first, so it takes a slot only after several starts (design review E2).
+The sign-off command's bench runs the same case in Verilator as part of
+``+test=latency`` in ``signoff/dcoh_slice_eco.toml`` and
+``signoff/dcoh_eco.toml`` (run record Release 1.2), and CI runs both
+targets of this record.
