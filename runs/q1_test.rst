@@ -78,8 +78,8 @@ Release 1.2's RTL
 -----------------
 
 The same patched testbench ran on release 1.2's RTL, ``rtl/`` with
-``eco/rtl.patch`` applied (commit 1e0ca17 and later), from the patched copy
-of ``eco.mk``::
+``eco/rtl.patch`` of commit 900d34a applied, from the patched copy of
+``eco.mk``, at commit 1e0ca17::
 
    make q1-passes-on-eco
 
