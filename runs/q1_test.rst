@@ -79,7 +79,7 @@ Release 1.2's RTL
 
 The same patched testbench ran on release 1.2's RTL, ``rtl/`` with
 ``eco/rtl.patch`` of commit 900d34a applied, from the patched copy of
-``eco.mk``, at commit 1e0ca17::
+``eco.mk``, with the target that ``tools/eco_bench.mk`` gained for it::
 
    make q1-passes-on-eco
 
