@@ -42,6 +42,10 @@ $(ECO_SYNTH): $(ECO)/synth.sum
 
 eco-synth: $(ECO_SYNTH)
 
+# release 1.1's routed netlist, which its last stage writes beside the DEF
+$(SLICE)/final/dcoh_slice.v $(SLICE)/final/dcoh_slice.spef: $(SLICE)/final/dcoh_slice.def
+	@test -f $@
+
 # The plan: the registers whose next state changed, and the gates that come and go, from the
 # release's synthesis and the patched one; then the target netlist of the routed slice with
 # the changed cones' logic brought in.
