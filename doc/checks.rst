@@ -346,6 +346,43 @@ budget. Each fails on the bad case in ``tests/cases/clocks_bad``
 (``make flat-timing-bad-fails``, ``make clock-figures-bad-fails``, both in
 CI), whose ready port needs 2.3 ns of output budget.
 
+Checks of the functional ECO
+-----------------------------
+
+Release 1.2's ECO (Physical design, section Functional ECO) has checks of
+its own. The sign-off command's frozen check judges what the ECO kept; the
+project's checks judge the views and the test of the finding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - passes when
+   * - ``eco-views``
+     - ``scripts/compare_lef.py`` on release 1.1's LEF of the slice and
+       the ECO's
+     - size, class, every pin in the same order, and each pin's direction,
+       use and shapes are equal. The bad case (``make eco-lef-bad-fails``,
+       in CI) moves one pin by 48 nm, turns one pin's direction and widens
+       the slice, and exactly those three faults must be reported
+   * - ``eco-frozen-check``
+     - ``scripts/eco_frozen.py`` on release 1.1's routed slice and the ECO's
+     - the start cells that the ECO removed are exactly those listed in
+       ``signoff/dcoh_slice_eco.frozen.toml``
+   * - ``q1-fails-on-release``
+     - ``+test=latency`` of the patched testbench on release 1.1's RTL
+     - the run fails with the Q1 case as its only failed check (run record
+       Q1 test)
+   * - ``q1-passes-on-eco``
+     - ``+test=latency`` of the patched testbench on the patched RTL
+     - the run passes
+   * - ``wake-path``
+     - timing of one slice netlist with its sign-off extraction at the slow
+       corner (``flow/wake_path.tcl``)
+     - it gives figures only: the worst setup slack into the tracker's
+       state, wait targets and late copies
+
 Results on the routed levels
 ----------------------------
 
