@@ -102,7 +102,7 @@ eco-slice: $(ECO_SLICE_FINAL)/dcoh_slice.def
 ECO_SLICE_VIEWS_DIR := $(ECO_SLICE)/views
 ECO_SLICE_VIEWS := $(ECO_SLICE_VIEWS_DIR)/dcoh_slice.lef $(addprefix $(ECO_SLICE_VIEWS_DIR)/dcoh_slice_,slow.lib fast.lib typical.lib)
 
-$(ECO)/views.sum: $(ECO_SLICE_FINAL)/dcoh_slice.def constraints/dcoh_slice_views.sdc constraints/dcoh_slice.sdc \
+$(ECO)/views.sum: $(ECO_SLICE_FINAL)/dcoh_slice.def $(SLICE)/views/dcoh_slice.lef constraints/dcoh_slice_views.sdc constraints/dcoh_slice.sdc \
 	flow/slice/views.tcl flow/least_period.tcl signoff/dcoh_slice.sources.toml FORCE
 	$(checksum)
 
