@@ -6,7 +6,7 @@
 # incremental routing and fill. The top level keeps its database and takes the patched
 # slice's views and GDS. Each stage reruns when the content of its inputs changes.
 
-.PHONY: eco-sources eco-synth eco-plan eco-slice eco-views eco-top eco eco-lef-bad-fails eco-frozen eco-frozen-check
+.PHONY: eco-sources eco-synth eco-plan eco-slice eco-views eco-top eco eco-lef-bad-fails eco-frozen eco-frozen-check eco-picture
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
@@ -158,3 +158,7 @@ eco-frozen: $(ECO_SLICE_FINAL)/dcoh_slice.def scripts/eco_frozen.py
 eco-frozen-check: $(ECO_SLICE_FINAL)/dcoh_slice.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(SLICE)/final/dcoh_slice.def $< $(ECO)/frozen.toml
 	diff $(ECO)/frozen.toml $(ECO_FROZEN)
+
+# the picture of the ECO in runs/: the patched slice with its added cells and removed sites
+eco-picture: $(ECO_SLICE_FINAL)/dcoh_slice.def $(SLICE)/final/dcoh_slice.def
+	python3 scripts/eco_picture.py --start-def $(SLICE)/final/dcoh_slice.def --eco-def $< --png runs/slice_eco.png
