@@ -143,6 +143,11 @@ follows.
 * A request that waits for a flip, or for a flip request of its slice,
   takes no lookup cycle while it waits. It is no contention for a request
   to another page, which therefore keeps the latency limit of 12 cycles.
+  From release 1.2 on, a request that found all eight flip requests of its
+  slice held takes one lookup cycle at each flip start of that slice
+  (Interface specification, section Throughput and latency), so a request
+  to another page of that slice may be contended in the cycles after a
+  start.
 * When the slice's response queue holds five grants, a BISnp for the line
   of the last one is still sent only after that grant.
 
