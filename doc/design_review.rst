@@ -281,13 +281,20 @@ Physical design, except where a row says that its fix is not made.
        release 1.1's final report had 64.63 ps, and the slice has
        192 more ``HB`` cells (3,960 against 3,768).
      - medium
-     - Not made. The wait on any start can be released from
-       ``late_pending_release``, which takes the page compare off the entry
-       state at the cost of one cycle per start and misses no start, since
-       a pending wait and a start never share the S5 cycle. Setup repair
-       should not use the hold buffer cells.
-     - the ECO stage's final timing report (flow extraction). Sign-off
-       timing of the ECO's own configuration was not run in this review.
+     - Made in part in release 1.2 (commit bb514ae): the ECO's repair keeps
+       the ``HB*`` cells out, so the untouched path keeps its slack and the
+       slice has the same 3,768 ``HB`` cells as release 1.1. The worst path
+       is then the new wake path itself, from ``u_biq.state`` through six
+       new gate levels into ``u_tracker.state[30]``, where synthesis mapped
+       each entry's wake selection anew. The sign-off setup slack of the
+       slice is 26.5 ps against 75.5 ps in release 1.1, and the tracker's
+       state has 19.9 ps against 96.3 ps at the slow corner. Releasing the
+       wait on any start from ``late_pending_release`` would win that back
+       at the cost of one cycle for each start. It is not made, since the
+       slice meets setup and hold at every corner and the change would
+       alter the function again.
+     - sign-off ``slack`` of ``signoff/dcoh_slice_eco.toml`` and
+       ``make wake-path`` (run record Release 1.2)
    * - E2
      - A start wakes every request that waits for any slot, and only one
        of them can take the freed slot. With 24 tracker entries and eight

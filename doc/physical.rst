@@ -1120,6 +1120,9 @@ may move or change its size. The top level's configuration
    * - registers added
      - 0
      - 0
+   * - tracker state, worst setup slack at the slow corner
+     - about 56 ps (96.3 ps less 40)
+     - 19.9 ps
 
 The measured figures are the sign-off command's frozen check on the layout
 that ``make eco-slice`` built (run record Release 1.2). Of the 1,006 added
@@ -1128,6 +1131,13 @@ patched synthesis and 132 that the router added to join them), and 383 are
 repair buffers (13 for slew and capacitance, 370 for setup). A first run of the stage, before the hold buffer cells were kept
 out of its repair, added 967 cells, 192 of them ``HB1xp67``; the goals
 were set from the plan after that run.
+
+The wake path lost 76.4 ps, not 40. Synthesis mapped each entry's whole
+wake selection anew rather than adding the two levels to the old one, and
+the router took the new cones in whole: the slowest path now runs from
+``u_biq.state[18]`` through the back-invalidate queue's release logic and
+six new gate levels into ``u_tracker.state[30]``. The slice's sign-off
+setup slack went from 75.5 to 26.5 ps (design review E1).
 
 Checks
 ------
