@@ -114,23 +114,25 @@ $(ECO_SLICE_VIEWS) &: $(ECO)/views.sum
 
 eco-views: $(ECO_SLICE_VIEWS)
 
-# The top level keeps release 1.1's routed database; its GDS is merged again with the
-# patched slice's.
+# The top level keeps release 1.1's routed database. Its final stage runs again on that
+# database (6_1_fill) with the patched slice's views: the final report times it with them,
+# and the GDS is merged with the patched slice's.
 ECO_TOP := $(ECO)/top
 ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/dcoh/base
 ECO_TOP_FINAL := $(ECO_TOP)/final
 
-$(ECO)/top.sum: $(TOP_FINAL)/dcoh.def $(ECO_SLICE_FINAL)/dcoh_slice.gds $(ECO_SLICE_VIEWS) flow/top/config.mk eco.mk FORCE
+$(ECO)/top.sum: $(TOP_FINAL)/dcoh.def $(ECO_SLICE_FINAL)/dcoh_slice.gds $(ECO_SLICE_VIEWS) flow/top/config.mk \
+	flow/top/final.tcl flow/top/clock_report.tcl eco.mk FORCE
 	$(checksum)
 
 $(ECO_TOP_FINAL)/dcoh.def $(ECO_TOP_FINAL)/dcoh.gds &: $(ECO)/top.sum
 	rm -rf $(ECO_TOP)
-	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_FINAL) $(ECO_TOP)/orfs/logs/asap7/dcoh/base
-	cp $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(ECO_TOP_RESULTS)/
-	$(call layout,flow/top/config.mk,$(ECO_TOP)/orfs,do-gds ADDITIONAL_GDS=$(abspath $(ECO_SLICE_FINAL)/dcoh_slice.gds) \
-	  SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS_DIR))) > $(ECO_TOP)/gds.log 2>&1 || (tail -30 $(ECO_TOP)/gds.log; exit 1)
-	cp $(TOP_FINAL)/dcoh.def $(TOP_FINAL)/dcoh.v $(TOP_FINAL)/dcoh.sdc $(TOP_FINAL)/dcoh.spef $(ECO_TOP_FINAL)/
-	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/dcoh.gds
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_FINAL)
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
+	$(call layout,flow/top/config.mk,$(ECO_TOP)/orfs,do-6_report do-gds NUM_CORES=$(TOP_NUM_CORES) \
+	  ADDITIONAL_GDS=$(abspath $(ECO_SLICE_FINAL)/dcoh_slice.gds) SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS_DIR))) \
+	  > $(ECO_TOP)/final.log 2>&1 || (tail -30 $(ECO_TOP)/final.log; exit 1)
+	$(foreach suffix,def v sdc spef gds,cp $(ECO_TOP_RESULTS)/6_final.$(suffix) $(ECO_TOP_FINAL)/dcoh.$(suffix)$(newline))
 
 $(ECO_TOP_FINAL)/dcoh.v $(ECO_TOP_FINAL)/dcoh.spef $(ECO_TOP_FINAL)/dcoh.sdc: $(ECO_TOP_FINAL)/dcoh.def
 	@test -f $@

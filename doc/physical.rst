@@ -1045,8 +1045,10 @@ content changes:
        (``scripts/compare_lef.py``: size, class, pins in order, their
        directions and shapes)
    * - ``eco-top``
-     - release 1.1's routed top level, with its GDS merged again with the
-       patched slice's
+     - the final stage of the top level again, on release 1.1's routed top
+       database (``6_1_fill``) with the patched slice's views: the final
+       report, and the GDS merged with the patched slice's. The top's DEF
+       comes out equal to release 1.1's
    * - ``eco-frozen-check``
      - the removed start cells against the list in
        ``signoff/dcoh_slice_eco.frozen.toml`` (written by

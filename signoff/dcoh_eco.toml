@@ -9,9 +9,11 @@ synth = "build/flow/top/synth/dcoh.v"
 def = "build/eco/top/final/dcoh.def"
 gds = "build/eco/top/final/dcoh.gds"
 
-# the top level's database is release 1.1's, unchanged
+# The start is release 1.1's routed top database as its final stage reads it (6_1_fill),
+# and the final layout is that database as the final stage writes it again with the
+# patched slice's views.
 [frozen]
-start = "build/flow/top/final/dcoh.def"
+start = "build/flow/top/def/6_1_fill.def"
 keep = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1's routed top level, which takes the patched slice with no change of its own"
 
