@@ -81,8 +81,12 @@ channel-widths:
 hold-buffer-share:
 	python3 scripts/check_targets.py hold-buffers --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --lef $(SLICE_LEF)
 
+IR_SLICE_NAME ?= dcoh_slice
+IR_TOP_NAME ?= dcoh
+
 ir-drop-sum:
-	python3 scripts/check_targets.py ir-sum --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT)
+	python3 scripts/check_targets.py ir-sum --slice-report $(SLICE_REPORT) --top-report $(TOP_REPORT) \
+	  --slice-name $(IR_SLICE_NAME) --top-name $(IR_TOP_NAME)
 
 # The final netlists, or the synthesized ones while a level is not routed. These checks
 # name no netlist as a prerequisite, so that they never start synthesis or the layout.
