@@ -30,7 +30,7 @@ ECO_CHECK_SETTINGS = SCAN_TOP_NETLIST=build/eco/top/final/dcoh.v SCAN_SLICE_NETL
 	FLAT_TOP_SPEF_slow=build/signoff/dcoh_eco/parasitics/SS.spef FLAT_TOP_SPEF_fast=build/signoff/dcoh_eco/parasitics/FF.spef \
 	SLICE_DEF=build/eco/slice/final/dcoh_slice.def SLICE_LEF=build/eco/slice/views/dcoh_slice.lef \
 	TOP_DEF=build/eco/top/final/dcoh.def SLICE_REPORT=build/signoff/dcoh_slice_eco/report.json \
-	TOP_REPORT=build/signoff/dcoh_eco/report.json \
+	TOP_REPORT=build/signoff/dcoh_eco/report.json IR_SLICE_NAME=dcoh_slice_eco IR_TOP_NAME=dcoh_eco \
 	"NETLISTS=--slice build/eco/slice/final/dcoh_slice.v --top build/eco/top/final/dcoh.v" \
 	SLICE_SYNTH_NETLIST=build/eco/synth/dcoh_slice.v "XCHECK_RTL=$(ECO_RTL_FILES)"
 

@@ -10,7 +10,7 @@ layout in Physical design. Inside, the slice ``dcoh_slice`` is hardened
 once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
-The sign-off state of release 1.1 is given in the README and in section
+The sign-off state of release 1.2 is given in the README and in section
 Status.
 
 Hand-off views
@@ -523,10 +523,15 @@ wait for ``STATUS.idle``. A double error sets ``STATUS.fatal``, and only
 Status
 ------
 
-Release 1.1 is commit afa8390. The sign-off command passes both levels in
-its release runs, and every one of the project's own checks passes, the
-clock insertion delay with 570.2 ps at the slow corner (run record Release
-1.1). Release 1.1 differs from release 1.0 (commit e32684a) in the slice's
-clock tree alone, so its views replace those of release 1.0 with the same
-pins, outline and function. One finding of the design review, Q1, waits
-for a release that changes the function (Design review).
+Release 1.2 changes the slice's function by an ECO on release 1.1's routed
+slice (design review Q1, Physical design, section Functional ECO). The
+slice's LEF keeps release 1.1's size, pins and pin shapes, and its clock
+tree is unchanged, so the clock latencies of its Liberty views are those of
+release 1.1 (150.1 to 209.3 ps at the slow corner). Its Liberty, netlist,
+GDS and parasitics are new. The engine's layout is release 1.1's, with the
+patched slice merged into its GDS, and its own views are written again
+against the slice's new views. The RTL of release 1.2 is ``rtl/`` with
+``eco/rtl.patch`` applied.
+
+Release 1.1 (commit afa8390) and release 1.0 (commit e32684a) stay
+buildable from their commits, with their records in ``runs/``.

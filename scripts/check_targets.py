@@ -276,8 +276,8 @@ def ir_drops(path, name):
 
 
 def ir_sum(args):
-    slice_drops, slice_verdict = ir_drops(args.slice_report, "dcoh_slice")
-    top_drops, top_verdict = ir_drops(args.top_report, "dcoh")
+    slice_drops, slice_verdict = ir_drops(args.slice_report, args.slice_name)
+    top_drops, top_verdict = ir_drops(args.top_report, args.top_name)
     if set(slice_drops) != set(top_drops):
         raise ReadError(f"supply nets differ: slice {sorted(slice_drops)}, top {sorted(top_drops)}")
     good = True
@@ -311,6 +311,8 @@ def main():
     command = checks.add_parser("ir-sum", help="static drop of the slice plus the top on each rail")
     command.add_argument("--slice-report", required=True)
     command.add_argument("--top-report", required=True)
+    command.add_argument("--slice-name", default="dcoh_slice", help="the slice's sign-off configuration")
+    command.add_argument("--top-name", default="dcoh", help="the top level's sign-off configuration")
     command.set_defaults(run=ir_sum, name="ir-drop-sum")
 
     args = parser.parse_args()
