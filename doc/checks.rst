@@ -386,6 +386,10 @@ project's checks judge the views and the test of the finding.
 Results on the routed levels
 ----------------------------
 
+The release run of commit 5afd593 ran every check again on release 1.2's
+patched layouts, and each passed (run record Release 1.2, with release
+1.1's figures beside them). Release 1.1's own results follow.
+
 .. list-table:: Own checks on the routed levels of commit afa8390 (run record Release 1.1)
    :header-rows: 1
 

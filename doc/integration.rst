@@ -533,5 +533,8 @@ patched slice merged into its GDS, and its own views are written again
 against the slice's new views. The RTL of release 1.2 is ``rtl/`` with
 ``eco/rtl.patch`` applied.
 
-Release 1.1 (commit afa8390) and release 1.0 (commit e32684a) stay
-buildable from their commits, with their records in ``runs/``.
+Release 1.2 is commit 5afd593. The sign-off command passes both of its
+levels in its release runs, and every one of the project's own checks
+passes on the patched layouts (run record Release 1.2). Release 1.1
+(commit afa8390) and release 1.0 (commit e32684a) stay buildable from their
+commits, with their records in ``runs/``.

@@ -225,6 +225,39 @@ decided something are beside this file.
      -
      -
      - Q1 test
+   * - release 1.2's ECO on release 1.1's routed slice, ``make eco`` in the
+       release run of commit 5afd593
+     - ``dcoh_slice``
+     - GDS, 1,006 cells added, 155 removed, no start cell moved or resized
+     - 0 (flow +5.6; sign-off +26.5)
+     - 0
+     - +6.7
+     - as release 1.1
+     - 0
+     - 54.25% of 25,290.5 um2
+     - Release 1.2; Physical design, section Functional ECO
+   * - release 1.2, ``make signoff SIGNOFF_ARGS=--record`` from a clean
+       clone of 5afd593, then ``--release`` on both ECO configurations
+     - both
+     - GDS, SIGNOFF PASS at both levels, every own check
+     - 0 (slice +26.5, top +92.7; flat +19.9)
+     - 0
+     - slice +6.7, top +8.2 (flat +6.7)
+     - as release 1.1
+     - 0
+     - 54.25% of 25,290.5 um2
+     - Release 1.2
+   * - release 1.2's testbench patch on release 1.2's RTL,
+       ``make q1-passes-on-eco``
+     - both
+     - RTL, ``+test=latency`` passed, the Q1 read granted in 88 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - Q1 test
 
 The CI target ``make ci`` ran from a clean clone of commit c29142d with an
 empty ``build/`` and an empty ``HOME`` in 9.6 minutes on 15 cores, in its

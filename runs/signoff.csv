@@ -17,6 +17,24 @@ dcoh,setup_slack_ns,0.09266
 dcoh,synth_cells,20597
 dcoh,timed_endpoints,42521
 dcoh,wire_length_um,755284
+dcoh_eco,bench_back_invalidates_per_cycle,1
+dcoh_eco,bench_host_to_memory_cycles,12
+dcoh_eco,bench_requests_per_cycle,2
+dcoh_eco,bench_slice_lookup_cycles,32
+dcoh_eco,bench_tracker_peak,7
+dcoh_eco,cell_area_um2,4800.98
+dcoh_eco,core_area_um2,251478
+dcoh_eco,die_area_um2,253764
+dcoh_eco,excepted_endpoints,3030
+dcoh_eco,exceptions,15
+dcoh_eco,hold_slack_ns,0.008228
+dcoh_eco,max_delays_ns,33.528
+dcoh_eco,period_ns,1.176
+dcoh_eco,power_mw,253.326
+dcoh_eco,setup_slack_ns,0.092675
+dcoh_eco,synth_cells,20597
+dcoh_eco,timed_endpoints,42521
+dcoh_eco,wire_length_um,755284
 dcoh_slice,bench_back_invalidates_per_cycle,1
 dcoh_slice,bench_host_to_memory_cycles,12
 dcoh_slice,bench_requests_per_cycle,2
@@ -35,3 +53,21 @@ dcoh_slice,setup_slack_ns,0.075519
 dcoh_slice,synth_cells,32844
 dcoh_slice,timed_endpoints,59779
 dcoh_slice,wire_length_um,346225
+dcoh_slice_eco,bench_back_invalidates_per_cycle,1
+dcoh_slice_eco,bench_host_to_memory_cycles,12
+dcoh_slice_eco,bench_requests_per_cycle,2
+dcoh_slice_eco,bench_slice_lookup_cycles,32
+dcoh_slice_eco,bench_tracker_peak,7
+dcoh_slice_eco,cell_area_um2,7301.97
+dcoh_slice_eco,core_area_um2,25290.5
+dcoh_slice_eco,die_area_um2,25814.1
+dcoh_slice_eco,excepted_endpoints,2390
+dcoh_slice_eco,exceptions,10
+dcoh_slice_eco,hold_slack_ns,0.006733
+dcoh_slice_eco,max_delays_ns,11.176
+dcoh_slice_eco,period_ns,1.176
+dcoh_slice_eco,power_mw,30.7713
+dcoh_slice_eco,setup_slack_ns,0.026481
+dcoh_slice_eco,synth_cells,33834
+dcoh_slice_eco,timed_endpoints,59779
+dcoh_slice_eco,wire_length_um,350886
