@@ -259,6 +259,10 @@ decided something are beside this file.
      -
      - Q1 test
 
+The CI of commit d6b4b72 (release 1.2's record) ran from a clean clone with
+an empty ``build/`` and an empty ``HOME`` in 9.9 minutes: 30 steps passed
+and none failed. These included both function runs on the patched RTL and
+testbench, the Q1 case on both RTLs, and the LEF comparison's bad case.
 The CI target ``make ci`` ran from a clean clone of commit c29142d with an
 empty ``build/`` and an empty ``HOME`` in 9.6 minutes on 15 cores, in its
 three lanes side by side (``scripts/run_lanes.sh``): 27 steps passed and
