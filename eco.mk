@@ -1,16 +1,18 @@
-# Release 1.2: a functional ECO on release 1.1's routed slice. rtl/ and tb/ stay as release
-# 1.1 froze them; eco/rtl.patch and eco/tb.patch are applied to a copy in build/eco/src. The
-# copy is synthesized with the release's script, the difference is planned against the
-# release's synthesis, and the routed slice takes on the new logic by a scripted stage on its
-# database: start cells held in place, new cells in free sites, repair of the changed cones,
-# incremental routing and fill. The top level keeps its database and takes the patched
-# slice's views and GDS. Each stage reruns when the content of its inputs changes.
+# A functional ECO on the routed slice that make builds from rtl/ and tb/. The ECO's RTL
+# and testbench changes are patches in eco/ (rtl.patch, tb.patch), applied to a copy in
+# build/eco/src. The copy is synthesized with the release's script, the difference is
+# planned against the release's synthesis, and the routed slice takes on the new logic by a
+# scripted stage on its database: start cells held in place, new cells in free sites, repair
+# of the changed cones, incremental routing and fill. The top level keeps its database and
+# takes the patched slice's views and GDS. Each stage reruns when the content of its inputs
+# changes. While eco/ holds no patch, the stage is not part of make signoff, and its targets
+# stop at the patched copy.
 
 .PHONY: eco-sources eco-synth eco-plan eco-slice eco-views eco-top eco eco-lef-bad-fails eco-frozen eco-frozen-check eco-picture
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_TB_FILES := $(addprefix $(ECO_SRC)/,$(shell find tb -type f | sort))
 
@@ -19,6 +21,7 @@ $(ECO)/src.sum: $(sort $(wildcard rtl/*.sv)) $(shell find tb -type f | sort) $(E
 	$(checksum)
 
 $(ECO_SRC)/patched: $(ECO)/src.sum
+	@test -n "$(ECO_PATCHES)" || (echo "eco/ holds no patch"; exit 1)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -42,7 +45,7 @@ $(ECO_SYNTH): $(ECO)/synth.sum
 
 eco-synth: $(ECO_SYNTH)
 
-# release 1.1's routed netlist, which its last stage writes beside the DEF
+# the routed netlist, which the last stage writes beside the DEF
 $(SLICE)/final/dcoh_slice.v $(SLICE)/final/dcoh_slice.spef: $(SLICE)/final/dcoh_slice.def
 	@test -f $@
 
@@ -66,7 +69,7 @@ $(ECO)/target.v: $(ECO_SYNTH) $(SLICE)/final/dcoh_slice.v scripts/eco_netlist.py
 
 eco-plan: $(ECO)/plan.json $(ECO)/target.v
 
-# The scripted stage on the routed slice (release 1.1's 6_1_fill database), then the stock
+# The scripted stage on the routed slice (its 6_1_fill database), then the stock
 # flow's final report and GDS in the ECO's own work folder.
 ECO_SLICE := $(ECO)/slice
 ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/dcoh_slice/base
@@ -114,7 +117,7 @@ $(ECO_SLICE_VIEWS) &: $(ECO)/views.sum
 
 eco-views: $(ECO_SLICE_VIEWS)
 
-# The top level keeps release 1.1's routed database. Its final stage runs again on that
+# The top level keeps its routed database. Its final stage runs again on that
 # database (6_1_fill) with the patched slice's views: the final report times it with them,
 # and the GDS is merged with the patched slice's.
 ECO_TOP := $(ECO)/top
@@ -149,8 +152,9 @@ eco-lef-bad-fails: $(SLICE)/views/dcoh_slice.lef
 	diff $(ECO)/lef_bad/out.txt tests/cases/lef_bad/expected.txt
 	@echo "the LEF comparison fails on the bad case as expected"
 
-# The [frozen] table of the slice's ECO configuration lists the removed start cells. It is
-# committed; eco-frozen writes it again, and eco-frozen-check fails where the layout that
+# The [frozen] table of the slice's ECO configuration (signoff/dcoh_slice_eco.toml, written
+# for each ECO with its own goals) lists the removed start cells. It is committed; eco-frozen
+# writes it again, and eco-frozen-check fails where the layout that
 # make built removed other cells than it lists.
 ECO_FROZEN := signoff/dcoh_slice_eco.frozen.toml
 

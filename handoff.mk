@@ -1,13 +1,12 @@
 # Views of the engine and of its slice for chip integration, gathered into build/handoff from
-# the routed databases of both levels. Release 1.2 hands off the patched layouts of eco.mk:
-# release 1.1's top level with the ECO's slice.
+# the routed databases of both levels.
 
 .PHONY: handoff views-top check-views check-views-bad-fails
 
 HANDOFF := build/handoff
 CORNER_NAMES := slow typical fast
-HANDOFF_SLICE := $(ECO_SLICE)
-HANDOFF_TOP := $(ECO_TOP)
+HANDOFF_SLICE := $(SLICE)
+HANDOFF_TOP := $(TOP)
 
 # the engine's abstract and timing views, each corner in a session of its own
 TOP_VIEWS := $(HANDOFF_TOP)/views/dcoh.lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF_TOP)/views/dcoh_$(corner).lib)
@@ -32,14 +31,14 @@ views-top: $(TOP_VIEWS)
 # The flow extracts one set of parasitics. The slow and fast ones are the sign-off
 # command's extraction, which a whole sign-off run leaves behind; where it is missing or
 # older than the layout, that step alone is run.
-SLICE_EXTRACTION ?= build/signoff/dcoh_slice_eco/parasitics
-TOP_EXTRACTION ?= build/signoff/dcoh_eco/parasitics
+SLICE_EXTRACTION ?= build/signoff/dcoh_slice/parasitics
+TOP_EXTRACTION ?= build/signoff/dcoh/parasitics
 
 $(SLICE_EXTRACTION)/SS.spef $(SLICE_EXTRACTION)/FF.spef &: $(HANDOFF_SLICE)/final/dcoh_slice.def
-	$(SIGNOFF) run signoff/dcoh_slice_eco.toml --only parasitics --out $(dir $(SLICE_EXTRACTION)) -j $(JOBS)
+	$(SIGNOFF) run signoff/dcoh_slice.toml --only parasitics --out $(dir $(SLICE_EXTRACTION)) -j $(JOBS)
 
 $(TOP_EXTRACTION)/SS.spef $(TOP_EXTRACTION)/FF.spef &: $(HANDOFF_TOP)/final/dcoh.def
-	$(SIGNOFF) run signoff/dcoh_eco.toml --only parasitics --out $(dir $(TOP_EXTRACTION)) -j $(JOBS)
+	$(SIGNOFF) run signoff/dcoh.toml --only parasitics --out $(dir $(TOP_EXTRACTION)) -j $(JOBS)
 
 # hand-off file and its source
 HANDOFF_FILES := \

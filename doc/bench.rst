@@ -92,9 +92,8 @@ left out of the default runs, since the bench may have twelve runs at most.
 Full flip request slots
 -----------------------
 
-The case of design review finding Q1 comes with release 1.2's testbench
-patch, ``eco/tb.patch``, which make applies to a copy of ``tb/``, and is
-the last case of ``+test=latency``. The host first takes a line of a page
+The case of design review finding Q1 came with release 1.2 and is the last
+case of ``+test=latency``. The host first takes a line of a page
 in bias set 0x80, and a device read of another line of that page starts
 its flip to device bias, whose one BIRsp the host returns 200 cycles after
 the BISnp. Nine host reads then reach slice 5, one per cycle. The first
@@ -112,8 +111,8 @@ its page is granted, which it can do only while the flip of that page to
 host bias has not started. The read in set 0x80 must be granted after
 the slow BIRsp, and the ninth read after the first grant of the reads in
 sets 0x81 to 0x87, which shows that it needed a slot. On release 1.1's
-RTL the ninth read waits 241 cycles and the run fails, which
-``make q1-fails-on-release`` requires.
+RTL the ninth read waits 241 cycles and the run fails (run record Q1
+test).
 
 Rules of the model
 ------------------

@@ -360,23 +360,18 @@ project's checks judge the views and the test of the finding.
      - runs
      - passes when
    * - ``eco-views``
-     - ``scripts/compare_lef.py`` on release 1.1's LEF of the slice and
-       the ECO's
+     - ``scripts/compare_lef.py`` on the start layout's LEF of the slice
+       and the ECO's
      - size, class, every pin in the same order, and each pin's direction,
        use and shapes are equal. The bad case (``make eco-lef-bad-fails``,
        in CI) moves one pin by 48 nm, turns one pin's direction and widens
        the slice, and exactly those three faults must be reported
    * - ``eco-frozen-check``
-     - ``scripts/eco_frozen.py`` on release 1.1's routed slice and the ECO's
+     - ``scripts/eco_frozen.py`` on the start layout's routed slice and the
+       ECO's
      - the start cells that the ECO removed are exactly those listed in
-       ``signoff/dcoh_slice_eco.frozen.toml``
-   * - ``q1-fails-on-release``
-     - ``+test=latency`` of the patched testbench on release 1.1's RTL
-     - the run fails with the Q1 case as its only failed check (run record
-       Q1 test)
-   * - ``q1-passes-on-eco``
-     - ``+test=latency`` of the patched testbench on the patched RTL
-     - the run passes
+       ``signoff/dcoh_slice_eco.frozen.toml``, which each ECO writes with
+       its own configuration
    * - ``wake-path``
      - timing of one slice netlist with its sign-off extraction at the slow
        corner (``flow/wake_path.tcl``)

@@ -530,8 +530,9 @@ tree is unchanged, so the clock latencies of its Liberty views are those of
 release 1.1 (150.1 to 209.3 ps at the slow corner). Its Liberty, netlist,
 GDS and parasitics are new. The engine's layout is release 1.1's, with the
 patched slice merged into its GDS, and its own views are written again
-against the slice's new views. The RTL of release 1.2 is ``rtl/`` with
-``eco/rtl.patch`` applied.
+against the slice's new views. The RTL of release 1.2 is ``rtl/`` of
+commit 5afd593 with that commit's ``eco/rtl.patch`` applied, which is
+``rtl/`` of every later commit.
 
 Release 1.2 is commit 5afd593. The sign-off command passes both of its
 levels in its release runs, and every one of the project's own checks

@@ -1008,10 +1008,12 @@ off: a request that finds every flip request slot held waits for the next
 start of any slot (Design specification, flip request slots; design review
 Q1). The change is made as an ECO on release 1.1's routed slice, so that
 the outline, the pins and every cell that still serves stay where they
-were, and the top level keeps its layout. ``rtl/`` and ``tb/`` stay as
-release 1.1 froze them. The fix is ``eco/rtl.patch`` and its test
-``eco/tb.patch``, which ``make eco-sources`` applies to a copy in
-``build/eco/src``.
+were, and the top level keeps its layout. At commit 5afd593, ``rtl/`` and
+``tb/`` stay as release 1.1 froze them, and the fix is ``eco/rtl.patch``
+with its test ``eco/tb.patch``, which ``make eco-sources`` applies to a copy
+in ``build/eco/src``. Later commits hold both patches in ``rtl/`` and
+``tb/``. The stages below stay for the next functional ECO, on the routed
+layouts that make builds, with its patches in ``eco/``.
 
 Stages
 ~~~~~~

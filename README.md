@@ -26,16 +26,17 @@ drawn. Release 1.2 changes only the slice's cells that
 by a functional ECO on release 1.1's routed slice: a read of an idle bias
 set that finds all eight flip requests of its slice held now waits for the
 next start of any of them, not for the start of slot 0 (Physical design,
-section Functional ECO). The RTL and testbench of release 1.1 stay in
-`rtl/` and `tb/`; release 1.2's change is `eco/rtl.patch` with its test in
-`eco/tb.patch`, which `make` applies to a copy in `build/eco/src`. The
-sign-off command gives SIGNOFF PASS at both levels, `dcoh_slice_eco` and
+section Functional ECO). At that commit `rtl/` and `tb/` hold release 1.1's
+RTL and testbench, and release 1.2's change is `eco/rtl.patch` with its
+test in `eco/tb.patch`, which `make` applies to a copy in `build/eco/src`.
+The sign-off command gives SIGNOFF PASS at both levels, `dcoh_slice_eco` and
 `dcoh_eco`, in its release runs on the layouts that `make signoff` built
 from a clean checkout, and every one of the project's own checks passes
-(`runs/release_1_2.rst`). No start cell of the slice moved, and the top
-level's layout is release 1.1's. Release 1.1 (commit afa8390, record
-`runs/release_1_1.rst`) and release 1.0 (commit e32684a, record
-`runs/release_1_0.rst`) stay buildable from their commits.
+(`runs/release_1_2.rst`). Release 1.2 builds from its commit
+(`git checkout 5afd593`, then `make signoff`). Since then both patches are
+part of `rtl/` and `tb/`, and `eco/` holds no patch. Release 1.1 (commit
+afa8390, record `runs/release_1_1.rst`) and release 1.0 (commit e32684a,
+record `runs/release_1_0.rst`) stay buildable from their commits.
 
 RTL freeze: the RTL of commit eb125cb was frozen with the slice outline of
 160.92 x 160.416 um (25,814 um2) and the engine's die of 695.68 x 364.77 um
@@ -61,7 +62,7 @@ estimates, so every figure that involves the SRAMs is an estimate.
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
-| read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles (241 on release 1.1's RTL) | `make q1-passes-on-eco`, `make q1-fails-on-release` |
+| read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles (241 on release 1.1's RTL, `runs/q1_test.rst`) | sign-off bench, `+test=latency`, 5afd593 |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
 | slice utilization | 54% | 54.25% of 25,290.5 um2 | `make slice-utilization`, 5afd593 |
 | channels between slices | at most 12 um | 11.88 um | `make channel-widths`, 5afd593 |
@@ -102,9 +103,8 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the sign-off command's lock, design and
-bench, mutant and coverage checks at both levels on release 1.2's patched
-RTL and testbench, the Q1 case on release 1.1's RTL (which must fail) and
-on release 1.2's, synthesis and placement of the slice and the
+bench, mutant and coverage checks at both levels, synthesis and placement
+of the slice and the
 top through global placement, the placed-design and floorplan checks, the
 equivalence of the placed slice netlist with the RTL, the early sign-off
 check of each level's constraints, the four-state check after reset, the
@@ -113,10 +113,10 @@ the project writes has a bad input on which it is seen to fail. The two
 function runs and the flow run side by side in three lanes within 15 cores
 (`scripts/run_lanes.sh`), and each lane's log is printed when all have ended.
 
-Other targets: `make signoff` (every level to GDS, release 1.1's levels and
-then the ECO, the sign-off command on both ECO levels and the own checks on
-the patched layouts, outside CI; `SIGNOFF_ARGS=--release` gives the release
-run), `make eco` (the ECO's stages, `eco.mk`), `make eco-picture`,
+Other targets: `make signoff` (every level to GDS, the sign-off command on
+both levels and the own checks on the routed layouts, outside CI;
+`SIGNOFF_ARGS=--release` gives the release run), `make eco` (the stages of a
+functional ECO whose patches stand in `eco/`, `eco.mk`), `make eco-picture`,
 `make wake-path`, `make cell-classes`, `make route-slice`,
 `make views-slice`, `make final-top`, `make handoff` (the views for chip
 integration, checked against the routed layouts), `make flat-timing`,
