@@ -82,8 +82,8 @@ clock-figures-bad-fails:
 
 # Worst setup slack into the tracker at the slow corner, on one slice netlist and its
 # sign-off extraction: release 1.2's by default, release 1.1's with the variables set.
-WAKE_NETLIST ?= build/signoff/dcoh_slice_eco/layout/final.v
-WAKE_SPEF ?= build/signoff/dcoh_slice_eco/parasitics/SS.spef
+WAKE_NETLIST ?= build/signoff/dcoh_slice/layout/final.v
+WAKE_SPEF ?= build/signoff/dcoh_slice/parasitics/SS.spef
 WAKE_OUT ?= build/checks/wake_path
 
 .PHONY: wake-path
