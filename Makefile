@@ -2,12 +2,12 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci cell-classes signoff signoff-slice signoff-top function-slice function-top early-slice early-top model lock xcheck-bad-fails scan-shift-bad-fails
+.PHONY: ci cell-classes signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails
 
 # Checks run on every landing, in three lanes side by side within 15 cores: the function
 # runs of both levels, and the flow through global placement with the checks on its results.
-CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early-slice \
-	place-top check-floorplan-top early-top xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
+CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early-slice early-slice-1ghz \
+	place-top check-floorplan-top early-top early-top-1ghz xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
 	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
 	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
 	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails
@@ -18,10 +18,11 @@ ci:
 	scripts/run_lanes.sh "JOBS=6 function-top" "JOBS=4 lock function-slice" \
 	  "LAYOUT_CORES=5 JOBS=5 $(CI_FLOW_STEPS)"
 
-# Every level from a clean checkout to GDS, the sign-off command on each level (the slice
-# first), then the project's own checks on the routed layouts. Outside CI. A functional
-# ECO (eco.mk) joins these steps only while eco/ holds its patches.
-SIGNOFF_STEPS = signoff-slice signoff-top flat-timing clock-figures scan-shift-top slice-utilization \
+# Every level from a clean checkout to GDS, built at 1.000 ns, the sign-off command on each
+# level at both grades (the slices first), then the project's own checks on the routed
+# layouts. Outside CI. A functional ECO (eco.mk) joins these steps only while eco/ holds
+# its patches.
+SIGNOFF_STEPS = signoff-slice signoff-slice-1ghz signoff-top signoff-top-1ghz flat-timing clock-figures scan-shift-top slice-utilization \
 	channel-widths hold-buffer-share slvt-share count-cells ir-drop-sum xcheck
 
 signoff:
@@ -34,6 +35,12 @@ signoff-slice: route-slice views-slice
 signoff-top: final-top
 	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS) $(SIGNOFF_ARGS)
 
+signoff-slice-1ghz: route-slice views-slice
+	$(SIGNOFF) run signoff/dcoh_slice_1ghz.toml -j $(JOBS) $(SIGNOFF_ARGS)
+
+signoff-top-1ghz: final-top
+	$(SIGNOFF) run signoff/dcoh_1ghz.toml -j $(JOBS) $(SIGNOFF_ARGS)
+
 lock:
 	$(SIGNOFF) lock
 
@@ -45,6 +52,12 @@ early-slice: place-slice
 
 early-top: synth-top
 	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS) --early build/flow/top/synth/dcoh.v --out build/signoff/early-top
+
+early-slice-1ghz: place-slice
+	$(SIGNOFF) run signoff/dcoh_slice_1ghz.toml -j $(JOBS) --early build/flow/slice/def/3_3_place_gp.def --out build/signoff/early-slice-1ghz
+
+early-top-1ghz: synth-top
+	$(SIGNOFF) run signoff/dcoh_1ghz.toml -j $(JOBS) --early build/flow/top/synth/dcoh.v --out build/signoff/early-top-1ghz
 
 # the own checks must fail on their bad inputs
 xcheck-bad-fails:

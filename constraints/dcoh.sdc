@@ -1,6 +1,6 @@
 # The flow reads this file alone, at the functional period and with scan_en free. The
 # mode files set the period and the held test controls first.
-if {![info exists clk_period]} { set clk_period 1176 }
+if {![info exists clk_period]} { set clk_period 1000 }
 if {![info exists held]} { set held {scan_mode 0} }
 
 # clocks

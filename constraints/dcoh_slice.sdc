@@ -1,6 +1,6 @@
 # The flow reads this file alone, at the functional period and with scan_en free. The
 # mode files set the period and the held test controls first.
-if {![info exists clk_period]} { set clk_period 1176 }
+if {![info exists clk_period]} { set clk_period 1000 }
 if {![info exists held]} { set held {scan_mode 0} }
 
 # clocks
@@ -48,7 +48,7 @@ set ring [at_mean_arrival ring_clk]
 # Every clk port is registered next to its pin and meets a spine register across a short
 # wire, so the outside part of each path is given 40% of the period. The spine launches
 # 30 ps late and captures 30 ps early, which is the hold budget at the inputs.
-set outside 470
+set outside [expr {0.4 * $clk_period}]
 set inside_hold 30
 
 # request lanes and their credits

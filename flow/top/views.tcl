@@ -15,7 +15,7 @@ close $source
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
 set views_sdc $::env(VIEWS_DIR)/dcoh_views.sdc
 set copy [open $views_sdc w]
-puts $copy "set clk_period 1176"
+puts $copy "set clk_period 1000"
 puts $copy "set held {scan_mode 0 scan_en 0}"
 puts $copy $constraints
 close $copy
