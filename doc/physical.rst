@@ -165,8 +165,8 @@ top level's share of 10%.
    * - ``hreq_*``, ``dreq_*``, ``flip_cmd_*``, ``birsp_*``, readies,
        credits, valids and data, ``fatal``, ``scan_en``
      - ``clk``
-     - 30 / 470
-     - 0 / 470
+     - 30 / 0.4 of the period
+     - 0 / 0.4 of the period
    * - ``slice_id``
      - ``clk``
      - 0 / 100
@@ -185,6 +185,8 @@ top level's share of 10%.
      - 0 / 2,000
 
 All delays count from the mean clock arrival at the slice's registers.
+At 1.000 ns, the period that the flow builds for, 0.4 of the period is
+400 ps, and at 1.176 ns it is 470 ps.
 ``slice_id`` is tied at the top level, so its outside part is a tie cell
 alone. A chain leaves a level through a lockup latch that opens on the
 falling edge, so scan data has half a period between two levels and the
@@ -999,6 +1001,171 @@ its level through a ``DLLx1`` lockup latch on the chain's clock, so the
 hop from ``u_slice7`` into the spine starts half a period after the edge
 and needs no latch of its own. No chain ends on the first stage of a
 synchronizer.
+
+Speed grade
+-----------
+
+The engine is also signed off at 1 GHz, on the same layouts as at
+850 MHz. Both levels are built with ``clk`` at 1.000 ns in the flow's
+constraints, and the sign-off configurations ``dcoh_slice_1ghz`` and
+``dcoh_1ghz`` judge them at that period while ``dcoh_slice`` and ``dcoh``
+judge them at 1.176 ns. The outlines, the pins of the engine, the port
+delays of the top level in picoseconds, the uncertainty and the derates are
+those of the 850 MHz grade. No cycle count changes.
+
+Budget
+~~~~~~
+
+.. list-table:: Register to register inside one level at 1.000 ns, slow corner (ps)
+   :header-rows: 1
+
+   * - item
+     - inside a slice
+     - slice to spine
+   * - period
+     - 1,000
+     - 1,000
+   * - setup uncertainty
+     - 35
+     - 35
+   * - OCV on the unshared clock paths (5% late on the launch branch, 5%
+       early on the capture branch)
+     - 20, below the slice's tree root (about 200 ps)
+     - 40, below the H-tree's root (about 400 ps)
+   * - clock to output and setup of a scan flop
+     - about 85
+     - about 85
+   * - left for logic and wire, 5% late derate included
+     - about 860
+     - about 840
+
+A lookup's read reaches its S2 register from the SRAM, whose only timing
+view is typical. Its 218 ps access and 50 ps of setup at the address and
+enables carry the 10% derate, which makes 240 ps and 55 ps. The read data
+is registered beside the macros, so S2 spends about 240 ps of its period in
+the macro and the rest in the wire to the register, with room to spare.
+The S1 path to the SRAM inputs (oldest lane head, set-conflict check,
+address and enables) has 1,000 less 35, 20 and 55 ps.
+
+Slice ports keep 40% of the period outside the slice, which is 400 ps at
+1.000 ns and 470 ps at 1.176 ns. Each grade's configuration states its own
+port budgets. The flow's slice constraints take 40% of their own period,
+so the slice is built against 400 ps outside and 600 inside. A slice to
+spine path is a port register beside the pin, at most 12 um of channel or
+spine edge and a register in the spine, about 100 to 150 ps of data delay
+with the spine's buffers. Its setup slack at 1.000 ns stays near 750 ps,
+so the boundary needs nothing for setup. Its hold does not depend on the
+period: the spine launches slice inputs about 30 ps late and captures slice
+outputs about 30 ps early (section Clocking), at both grades. Scan ports
+keep 40% of half the period outside, 200 ps at 1.000 ns.
+
+Paths that miss at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed layouts, built for 1.176 ns, were timed at 1.000 ns
+by the sign-off command's slack check with the 1 GHz constraints, and the
+failing endpoints grouped by ``flow/slack_groups.tcl`` (run record Speed
+grade). The slice missed by 149.5 ps at 481 of 23,651 endpoints in the
+sign-off command's count, the top level by 59.0 ps at 268 of 17,096, and
+the slice's timing view gave a least period of 1.170 ns. The script's own
+count differs slightly, since it times each path end once.
+
+.. list-table:: Slice, setup endpoints failing at 1.000 ns on release 1.2's layout
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst (ps)
+     - change
+   * - tracker state, wait targets, tails, count, pointer (``u_tracker``)
+     - 132
+     - -156.1
+     - wake from the registered release vector (below); repair at 1.000 ns
+       for the rest
+   * - write buffer rows and tags (``u_write_buffer``), from S5
+     - 224
+     - -112.6
+     - synthesis and repair at 1.000 ns
+   * - S1 request register (``u_s1.u_request``)
+     - 60
+     - -104.6
+     - synthesis and repair at 1.000 ns
+   * - lane order and reads (``u_lanes``)
+     - 23
+     - -83.8
+     - synthesis and repair at 1.000 ns
+   * - back-invalidate queue lines and send count (``u_biq``)
+     - 34
+     - -46.0
+     - synthesis and repair at 1.000 ns
+   * - lookup S4 and S5 registers (``u_lookup``)
+     - 13
+     - -76.5
+     - synthesis and repair at 1.000 ns
+   * - SRAM addresses (five macros)
+     - 15
+     - -52.5
+     - synthesis and repair at 1.000 ns
+   * - page transition table (``u_flip.u_ptt``)
+     - 17
+     - -19.0
+     - synthesis and repair at 1.000 ns
+   * - ordered-request queue gates (``u_ord``)
+     - 4
+     - -3.9
+     - synthesis and repair at 1.000 ns
+
+.. list-table:: Top level, setup endpoints failing at 1.000 ns on release 1.2's layout
+   :header-rows: 1
+
+   * - group
+     - endpoints
+     - worst (ps)
+     - change
+   * - flip sequencer flights and command data (``u_flip_seq``)
+     - 150
+     - -46.4
+     - synthesis and repair at 1.000 ns
+   * - response merges, ports and landing gates (``u_rsp_merge``)
+     - 77
+     - -37.6
+     - synthesis and repair at 1.000 ns
+   * - device ingress slots, from ``dev_req_data`` (``u_ingress``)
+     - 32
+     - -59.7
+     - repair at 1.000 ns, with the hold buffers of the input paths
+       counted
+   * - output ports (``dev_cpl_*``, ``dev_req_ready``, ``host_bisnp_data``)
+     - 11
+     - -34.9
+     - repair at 1.000 ns
+   * - lane credits (``g_lane[*]``)
+     - 15
+     - -44.9
+     - synthesis and repair at 1.000 ns
+   * - memory and back-invalidate merges
+     - 17
+     - -42.5
+     - synthesis and repair at 1.000 ns
+   * - slice ``clk`` pins, least period of the slice's view
+     - 8
+     - -170.5
+     - the slice's own closure at 1.000 ns
+
+Each of these paths was built for 1.176 ns: synthesis mapped it for that
+period and repair stopped once it met it. Built again at 1.000 ns, the same
+RTL met every path at both levels (run record Speed grade): synthesis maps
+for the shorter period, and repair sizes and moves cells and takes SLVT
+cells where a path needs them, within the 35% bound. The one path group
+whose cause is in the logic's structure is the tracker's wake (design
+review E1). Its worst path starts at S4's valid bit, runs through S5's
+decision of a flip start, the page compare of each flip request slot, the
+OR of the eight releases and each entry's wake, and ends at the state of
+every waiting entry. That path stayed the slice's worst after the reflow,
+and it is redesigned: a request that waits for a slot wakes from the
+registered release vector, one cycle after the start, so that the wake
+decodes registers and no longer follows S5's decision (Design
+specification, flip request slots).
 
 Functional ECO
 --------------

@@ -171,7 +171,7 @@ foreach slice $slices {
 # Reset assertion reaches the data ports through the clear of the reset synchronizers,
 # which the timer traces only when asked. Every ready and valid must be 0, with its output
 # budget, by the second edge of clk after rst_n falls.
-if {$mode eq "func"} {
+if {[string match func* $mode]} {
   say "\nrst_n falling to the readies and valids, two cycles with the output budget (ps)"
   set sta_preset_clear_arcs_enabled 1
   set ports [lmap port [get_ports -filter "direction == output" *] {
