@@ -1,4 +1,5 @@
-# Flat timing and clock figures in laypnr, one session for each corner and mode. The inputs
+# Flat timing and clock figures in laypnr, one session for each corner and mode, the
+# functional mode at both grades (func at 1.176 ns, func_1ghz at 1.000 ns). The inputs
 # default to what the sign-off runs of both levels leave.
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,9 +15,10 @@ FLAT_SLICE_SPEF_fast ?= $(FLAT_SIGNOFF)/dcoh_slice/parasitics/FF.spef
 FLAT_TOP_SPEF_slow ?= $(FLAT_SIGNOFF)/dcoh/parasitics/SS.spef
 FLAT_TOP_SPEF_fast ?= $(FLAT_SIGNOFF)/dcoh/parasitics/FF.spef
 FLAT_SDC_func ?= constraints/dcoh_func.sdc
+FLAT_SDC_func_1ghz ?= constraints/dcoh_1ghz_func.sdc
 FLAT_SDC_shift ?= constraints/dcoh_shift.sdc
 FLAT_CORNERS ?= slow fast
-FLAT_MODES ?= func shift
+FLAT_MODES ?= func func_1ghz shift
 
 # propagated behind the trees, ideal for placed levels
 FLAT_CLOCKS ?= propagated
@@ -93,3 +95,21 @@ wake-path:
 	FLAT_LIBS="$$($(call flat_libs,slow))" SLICE_NETLIST=$(WAKE_NETLIST) SLICE_SPEF=$(WAKE_SPEF) PROJECT_ROOT=$(CURDIR) \
 	  WAKE_REPORT=$(WAKE_OUT)/summary.txt $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/wake_path.tcl > $(WAKE_OUT)/paths.txt 2>&1
 	cat $(WAKE_OUT)/summary.txt
+
+# Setup endpoints of each level below GROUPS_LIMIT ps at the slow corner, grouped by unit and
+# register, on a sign-off run's final netlist and extraction (the 1 GHz runs by default).
+GROUPS_LIMIT ?= 0
+GROUPS_SLICE ?= dcoh_slice_1ghz
+GROUPS_TOP ?= dcoh_1ghz
+GROUPS_OUT ?= $(FLAT)/groups
+
+.PHONY: slack-groups
+slack-groups:
+	mkdir -p $(GROUPS_OUT)
+	SLOW_LIBS="$$($(call flat_libs,slow))" NETLIST=$(FLAT_SIGNOFF)/$(GROUPS_SLICE)/layout/final.v TOP=dcoh_slice \
+	  SPEF=$(FLAT_SIGNOFF)/$(GROUPS_SLICE)/parasitics/SS.spef SDC=constraints/dcoh_slice_1ghz_func.sdc SLACK_LIMIT=$(GROUPS_LIMIT) \
+	  GROUPS_REPORT=$(GROUPS_OUT)/slice.txt $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/slack_groups.tcl > $(GROUPS_OUT)/slice.log 2>&1
+	SLOW_LIBS="$$($(call flat_libs,slow)) build/flow/slice/views/dcoh_slice_slow.lib" NETLIST=$(FLAT_SIGNOFF)/$(GROUPS_TOP)/layout/final.v TOP=dcoh \
+	  SPEF=$(FLAT_SIGNOFF)/$(GROUPS_TOP)/parasitics/SS.spef SDC=constraints/dcoh_1ghz_func.sdc SLACK_LIMIT=$(GROUPS_LIMIT) \
+	  GROUPS_REPORT=$(GROUPS_OUT)/top.txt $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/slack_groups.tcl > $(GROUPS_OUT)/top.log 2>&1
+	cat $(GROUPS_OUT)/slice.txt $(GROUPS_OUT)/top.txt
