@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci cell-classes signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails
+.PHONY: ci cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails
 
 # Checks run on every landing, in three lanes side by side within 15 cores: the function
 # runs of both levels, and the flow through global placement with the checks on its results.
@@ -10,7 +10,7 @@ CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early
 	place-top check-floorplan-top early-top early-top-1ghz xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
 	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
 	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
-	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails
+	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails
 
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp
@@ -23,7 +23,7 @@ ci:
 # layouts. Outside CI. A functional ECO (eco.mk) joins these steps only while eco/ holds
 # its patches.
 SIGNOFF_STEPS = signoff-slice signoff-slice-1ghz signoff-top signoff-top-1ghz flat-timing clock-figures scan-shift-top slice-utilization \
-	channel-widths hold-buffer-share slvt-share count-cells ir-drop-sum xcheck
+	channel-widths hold-buffer-share slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check
 
 signoff:
 	SCAN_TOP_NETLIST=build/flow/top/final/dcoh.v SCAN_SLICE_NETLIST=build/flow/slice/final/dcoh_slice.v \
@@ -40,6 +40,11 @@ signoff-slice-1ghz: route-slice views-slice
 
 signoff-top-1ghz: final-top
 	$(SIGNOFF) run signoff/dcoh_1ghz.toml -j $(JOBS) $(SIGNOFF_ARGS)
+
+# the drop sum at 1 GHz power, from the 1 GHz runs of both levels
+ir-drop-sum-1ghz:
+	$(MAKE) --no-print-directory ir-drop-sum IR_SLICE_NAME=dcoh_slice_1ghz IR_TOP_NAME=dcoh_1ghz \
+	  SLICE_REPORT=build/signoff/dcoh_slice_1ghz/report.json TOP_REPORT=build/signoff/dcoh_1ghz/report.json
 
 lock:
 	$(SIGNOFF) lock

@@ -1,7 +1,7 @@
 # Views of the engine and of its slice for chip integration, gathered into build/handoff from
 # the routed databases of both levels.
 
-.PHONY: handoff views-top check-views check-views-bad-fails
+.PHONY: handoff views-top check-views check-views-bad-fails engine-lef-check engine-lef-bad-fails
 
 HANDOFF := build/handoff
 CORNER_NAMES := slow typical fast
@@ -68,7 +68,7 @@ $(foreach pair,$(HANDOFF_FILES),$(eval $(call handoff_copy,$(firstword $(subst :
 
 HANDOFF_TARGETS := $(foreach pair,$(HANDOFF_FILES),$(HANDOFF)/$(firstword $(subst :, ,$(pair))))
 
-handoff: $(HANDOFF_TARGETS) check-views check-views-bad-fails
+handoff: $(HANDOFF_TARGETS) check-views check-views-bad-fails engine-lef-check
 	@echo "hand-off views in $(HANDOFF)"
 
 # The routed slice's clock insertion at each corner, timed as its views were.
@@ -111,3 +111,19 @@ check-views-bad-fails: $(HANDOFF_TARGETS) $(SLICE_CLOCKS)
 	$(call check_views,$(VIEWS_BAD)) > $(VIEWS_BAD).txt || test $$? -eq 1
 	sed -n 's/^FAIL \([^ ]*\):.*/\1/p' $(VIEWS_BAD).txt | diff - tests/cases/views_bad/expected.txt
 	@echo "the view check fails on the bad case as expected"
+
+# The engine keeps release 1.2's abstract, so that the chip takes either grade with no change
+# at its level: size, class, pins in order, and each pin's direction and shapes. The check
+# must also fail on a copy of that abstract with three known faults.
+ENGINE_LEF_REFERENCE := tests/cases/engine_lef/release_1_2.lef
+ENGINE_LEF_BAD := build/checks/engine_lef_bad
+
+engine-lef-check: $(HANDOFF_TOP)/views/dcoh.lef
+	python3 scripts/compare_lef.py $(ENGINE_LEF_REFERENCE) $<
+
+engine-lef-bad-fails:
+	mkdir -p $(ENGINE_LEF_BAD)
+	sed -f tests/cases/engine_lef/bad.sed $(ENGINE_LEF_REFERENCE) > $(ENGINE_LEF_BAD)/dcoh.lef
+	python3 scripts/compare_lef.py $(ENGINE_LEF_REFERENCE) $(ENGINE_LEF_BAD)/dcoh.lef > $(ENGINE_LEF_BAD)/out.txt || test $$? -eq 1
+	diff $(ENGINE_LEF_BAD)/out.txt tests/cases/engine_lef/expected.txt
+	@echo "the engine's LEF comparison fails on the bad case as expected"

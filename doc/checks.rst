@@ -66,6 +66,18 @@ kept under ``tests/cases/``. The commands of the simulator are in ``tools/``.
      - ``build/signoff/dcoh_slice/report.json`` and
        ``build/signoff/dcoh/report.json`` from whole sign-off runs
      - the slice's drop plus the top's is at most 3% on every rail
+   * - ``ir-drop-sum-1ghz``
+     - the same, on the 1 GHz runs
+     - ``build/signoff/dcoh_slice_1ghz/report.json`` and
+       ``build/signoff/dcoh_1ghz/report.json``, whose drop analyses take the
+       SRAM power at 1 GHz
+     - as for ``ir-drop-sum``
+   * - ``engine-lef-check``
+     - ``scripts/compare_lef.py`` on release 1.2's abstract of the engine
+       (``tests/cases/engine_lef/release_1_2.lef``) and the one that
+       ``make views-top`` writes
+     - size, class, every pin in the same order, and each pin's direction,
+       use and shapes are equal, so that the chip takes either grade
    * - ``check-views``
      - ``scripts/check_views.py``, after a layout session for each corner
        that times the routed slice's clock insertion without derates
@@ -115,6 +127,10 @@ on its bad input and prints the expected line.
    * - ``ir-drop-sum-bad-fails``
      - ``tests/cases/ir_drop_bad/``, two reports whose drops on ``VSS`` add
        up to 3.18%
+   * - ``engine-lef-bad-fails``
+     - ``tests/cases/engine_lef/bad.sed`` on a copy of release 1.2's
+       abstract of the engine: a taller die, one pin moved by 64 nm and one
+       pin's direction turned, each of which must be reported
    * - ``check-views-bad-fails``
      - the sed scripts in ``tests/cases/views_bad/`` on copies of the
        views: a taller slice, a slice pin left out and one moved to M3, a
@@ -339,7 +355,9 @@ Flat timing and clock figures
 
 ``make flat-timing`` and ``make clock-figures`` (``tools/flat.mk``) time the
 whole engine flat and measure insertion delay, skew and tap spread from the
-corner pin, as Physical design describes. In the functional mode the flat
+corner pin, as Physical design describes. The functional mode is timed at
+both grades, 1.176 ns (``func``) and 1.000 ns (``func_1ghz``), and the
+shift mode at 10 ns, each at both corners. In the functional mode the flat
 run also times the fall of ``rst_n`` to every ready and valid port through
 the reset synchronizers' clear, against two periods with each port's output
 budget. Each fails on the bad case in ``tests/cases/clocks_bad``
@@ -377,6 +395,12 @@ project's checks judge the views and the test of the finding.
        corner (``flow/wake_path.tcl``)
      - it gives figures only: the worst setup slack into the tracker's
        state, wait targets and late copies
+   * - ``slack-groups``
+     - timing of each level's final netlist from the 1 GHz sign-off runs
+       with their slow extraction (``flow/slack_groups.tcl``)
+     - it gives figures only: the setup endpoints below ``GROUPS_LIMIT``
+       (0 ps by default), counted with their worst slack by unit and by
+       register
 
 Results on the routed levels
 ----------------------------
