@@ -18,28 +18,37 @@ ci:
 	scripts/run_lanes.sh "JOBS=6 function-top" "JOBS=4 lock function-slice" \
 	  "LAYOUT_CORES=5 JOBS=5 $(CI_FLOW_STEPS)"
 
-# Every level from a clean checkout to GDS, built at 1.000 ns, the sign-off command on each
-# level at both grades (the slices first), then the project's own checks on the routed
-# layouts. Outside CI. A functional ECO (eco.mk) joins these steps only while eco/ holds
-# its patches.
-SIGNOFF_STEPS = signoff-slice signoff-slice-1ghz signoff-top signoff-top-1ghz flat-timing clock-figures scan-shift-top slice-utilization \
-	channel-widths hold-buffer-share slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check
+# Every level from a clean checkout to GDS, built once at 1.000 ns; the sign-off command on
+# each level at both grades, in two lanes (each grade's slice before its top); then the
+# project's own checks on the routed layouts. Outside CI. A functional ECO (eco.mk) joins
+# these steps only while eco/ holds its patches.
+SIGNOFF_BUILD = route-slice views-slice final-top views-top
+SIGNOFF_LANES = "JOBS=7 run-signoff-dcoh_slice run-signoff-dcoh" "JOBS=7 run-signoff-dcoh_slice_1ghz run-signoff-dcoh_1ghz"
+SIGNOFF_CHECKS = flat-timing clock-figures scan-shift-top slice-utilization channel-widths hold-buffer-share \
+	slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check
 
 signoff:
-	SCAN_TOP_NETLIST=build/flow/top/final/dcoh.v SCAN_SLICE_NETLIST=build/flow/slice/final/dcoh_slice.v \
-	  scripts/run_steps.sh $(SIGNOFF_STEPS)
+	scripts/run_steps.sh $(SIGNOFF_BUILD)
+	status=0; scripts/run_lanes.sh $(SIGNOFF_LANES) || status=1; \
+	  SCAN_TOP_NETLIST=build/flow/top/final/dcoh.v SCAN_SLICE_NETLIST=build/flow/slice/final/dcoh_slice.v \
+	  scripts/run_steps.sh $(SIGNOFF_CHECKS) || status=1; exit $$status
+
+# one configuration on the layouts as they stand, with no build step, so that lanes side by
+# side never rebuild a stage
+run-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) $(SIGNOFF_ARGS)
 
 signoff-slice: route-slice views-slice
-	$(SIGNOFF) run signoff/dcoh_slice.toml -j $(JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory run-signoff-dcoh_slice
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/dcoh.toml -j $(JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory run-signoff-dcoh
 
 signoff-slice-1ghz: route-slice views-slice
-	$(SIGNOFF) run signoff/dcoh_slice_1ghz.toml -j $(JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory run-signoff-dcoh_slice_1ghz
 
 signoff-top-1ghz: final-top
-	$(SIGNOFF) run signoff/dcoh_1ghz.toml -j $(JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory run-signoff-dcoh_1ghz
 
 # the drop sum at 1 GHz power, from the 1 GHz runs of both levels
 ir-drop-sum-1ghz:
