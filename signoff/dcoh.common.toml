@@ -14,12 +14,6 @@ model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/sram_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
-[[macro]]
-name = "dcoh_slice"
-lef = "build/flow/slice/views/dcoh_slice.lef"
-gds = "build/flow/slice/final/dcoh_slice.gds"
-lib = { slow = "build/flow/slice/views/dcoh_slice_slow.lib", fast = "build/flow/slice/views/dcoh_slice_fast.lib", typical = "build/flow/slice/views/dcoh_slice_typical.lib" }
-
 # Scan flops, chains and lockup latches are added after synthesis. The functional mode
 # holds scan_en at 0, and the RTL's scan outputs are tied low, so they are not compared.
 [[inserted]]
