@@ -395,12 +395,15 @@ Each clock domain has its own reset, asserted asynchronously and released
 after two edges of its own clock.
 
 ``rst_n`` alone
-  Every ready and valid of the data ports is 0 at the second edge of
+  Every ready and valid of the data ports is 0 at the third edge of
   ``clk`` after the falling edge and at every later edge, so no transfer
-  happens from then on. At the first edge they can still hold the values of
-  the cycle before, and a transfer at that edge is lost in the reset, so
-  the host link and the device fabric must be reset with the engine or hold
-  their requests in the cycle in which ``rst_n`` falls. All state of the ``clk`` domain is cleared, the
+  happens from then on. The fall reaches the ports through the reset
+  synchronizers' clear and the die's reset tree, up to 930 ps at the slow
+  corner, and the port's outside budget comes on top, so at the first two
+  edges they can still hold the values of the cycle before. A transfer at
+  those edges is lost in the reset, so the host link and the device fabric
+  must be reset with the engine or hold their requests in the two cycles
+  after ``rst_n`` falls. All state of the ``clk`` domain is cleared, the
   filter and bias table included. After release each slice writes every
   SRAM row empty, and the request ports stay not ready until every slice has
   finished: they become ready between 256 and 300 cycles after the release,

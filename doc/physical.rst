@@ -1032,12 +1032,13 @@ Budget
        early on the capture branch)
      - 20, below the slice's tree root (about 200 ps)
      - 40, below the H-tree's root (about 400 ps)
-   * - clock to output and setup of a scan flop
+   * - clock to output and setup of a scan flop (SLVT inside, RVT at the
+       slice's ports)
      - about 85
-     - about 85
+     - about 120
    * - left for logic and wire, 5% late derate included
      - about 860
-     - about 840
+     - about 805
 
 A lookup's read reaches its S2 register from the SRAM, whose only timing
 view is typical. Its 218 ps access and 50 ps of setup at the address and
@@ -1052,12 +1053,24 @@ Slice ports keep 40% of the period outside the slice, which is 400 ps at
 port budgets. The flow's slice constraints take 40% of their own period,
 so the slice is built against 400 ps outside and 600 inside. A slice to
 spine path is a port register beside the pin, at most 12 um of channel or
-spine edge and a register in the spine, about 100 to 150 ps of data delay
-with the spine's buffers. Its setup slack at 1.000 ns stays near 750 ps,
-so the boundary needs nothing for setup. Its hold does not depend on the
-period: the spine launches slice inputs about 30 ps late and captures slice
-outputs about 30 ps early (section Clocking), at both grades. Scan ports
-keep 40% of half the period outside, 200 ps at 1.000 ns.
+spine edge and a register in the spine where the spine's logic allows it.
+Hold across the edge does not depend on the period: the spine's boundary
+registers stand at most 10 ps beyond the slices' spread of arrivals, and
+hold buffers make up the rest of the slice's 30 ps (sections Port budgets
+and Clocking). The base run's hold reports at the fast corner are the same
+at both grades. Scan ports keep 40% of half the period outside, 200 ps at
+1.000 ns.
+
+Not every spine path at the slice edge keeps to its 40%. Some slice outputs
+and inputs meet logic in the spine before a register: ``rsp_valid`` feeds
+the back-invalidate merge's counts, and ``flip_cmd_data`` and ``hreq_valid``
+come from the flip sequencer's and the lanes' logic. On the base run's
+layouts at 1.000 ns the spine's part of these paths is about 507, 638 and
+588 ps, against 400, while the slice's own part keeps its slack (184, 428
+and 386 ps). Both levels meet timing on these paths, and the flat run times
+them whole, but a later change inside the slice that used its full 60%
+there would fail the top level. The budgets stay at 40% in release 2.0, and
+such a change must be judged by the flat run (design review G4).
 
 Paths that miss at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
