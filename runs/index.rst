@@ -258,7 +258,33 @@ decided something are beside this file.
      -
      -
      - Q1 test
+   * - release 1.2's layouts timed at 1.000 ns, sign-off ``slack`` alone
+     - both
+     - timing only
+     - slice -149.5, top -59.0
+     - slice -13,430, top -4,026
+     - slice +6.7, top +8.2
+     - as release 1.2
+     - as release 1.2
+     - as release 1.2
+     - Speed grade
+   * - attempt 1, release 1.2's RTL built at 1.000 ns (commit 91df49d),
+       the four configurations
+     - both
+     - GDS, every check but ``record`` and ``levels``
+     - 0 (slice +54.6 and top +3.0 at 1.000 ns; +143.0 and +58.9 at
+       1.176 ns)
+     - 0
+     - slice +8.1, top +4.5
+     - not read
+     - sign-off ``drc`` passed
+     - slice cells 7,386.6 um2
+     - Speed grade
 
+The CI of commit ba87455 (the 1 GHz configurations and their early
+checks) ran from a clean clone with an empty ``build/`` and an empty
+``HOME`` in 15.8 minutes while sign-off runs shared the machine: 31 steps
+passed and none failed.
 The CI of commit d6b4b72 (release 1.2's record) ran from a clean clone with
 an empty ``build/`` and an empty ``HOME`` in 9.9 minutes: 30 steps passed
 and none failed. These included both function runs on the patched RTL and
