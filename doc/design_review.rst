@@ -11,7 +11,12 @@ slice's six-entry output queues and the two rules of S1 that came with them
 for a request that finds every flip request slot held (Design specification
 and Interface specification, commits 5ee2c34 and f42fd0b),
 ``eco/rtl.patch``, ``eco/tb.patch`` and the ECO stage on release 1.1's
-routed slice. Each review worked concrete cases through the design, and
+routed slice. A sixth review, from which G1 to G5 come, took the 1 GHz
+grade of release 2.0: section Speed grade of Physical design (commit
+eb4847b), the constraints and sign-off configurations of each grade (commit
+91df49d) and the first form of the tracker's new wake, in which a request
+that waits for a flip request slot wakes one cycle after the start. Each
+review worked concrete cases through the design, and
 every finding below was shown with a failing case. R1 to R11 come from the
 first review, C1 to C6 from the second, T1 to T3 from the review of the
 clock tree, Q1, B1 and B2 from the fourth, and E1 and E2 from the fifth.
@@ -292,7 +297,10 @@ Physical design, except where a row says that its fix is not made.
        wait on any start from ``late_pending_release`` would win that back
        at the cost of one cycle for each start. It is not made, since the
        slice meets setup and hold at every corner and the change would
-       alter the function again.
+       alter the function again. Release 2.0 first made that change, and
+       G1 shows its cost, so the wake is to come instead from the start's
+       slot match, computed at S4 into a register, in the start's own
+       cycle as in release 1.2. That form was not reviewed here.
      - sign-off ``slack`` of ``signoff/dcoh_slice_eco.toml`` and
        ``make wake-path`` (run record Release 1.2)
    * - E2
@@ -319,6 +327,112 @@ Physical design, except where a row says that its fix is not made.
      - nothing in the project. The figures come from a scratch case of
        the simulator on the patched RTL and on release 1.1's, with a
        monitor on slice 5's tracker and S1.
+   * - G1
+     - In the first form of the change, the tracker wakes a request that
+       waits for a flip request slot from ``late_pending_release``, so its
+       replay reaches S1 one cycle later,
+       in the cycle in which the slice's next flip start would enter S1.
+       Replays go ahead of flip operations, so each start of a chain slips
+       by one more cycle. In the "eight held slots" case of
+       ``+test=latency``, slice 5 applies the starts of slots 1 to 7 and of
+       the read's own slot 1 to 8 cycles later than release 1.2's RTL, and
+       the read of the idle set is granted in 96 cycles against 88, 4
+       cycles inside the limit of 100. With the seven device reads of the
+       slot pages sent 28 cycles after the host reads instead of 9, the
+       read is granted in 101 cycles against 98, so the testbench's rule of
+       a grant within 100 cycles (Testbench, section Rules of the model)
+       fails. Delays of 29, 30, 38, 46 and 54 cycles also give 101.
+     - low
+     - Not made in the form reviewed. The wake is to come instead from a
+       slot match of the start computed at S4 into a register (E1), in the
+       start's own cycle, which keeps release 1.2's pace. That form was not
+       reviewed here. On release 1.2's RTL the same variants reach 98
+       cycles, 2 inside the limit.
+     - the "eight held slots" case of ``+test=latency`` (96 cycles on the
+       first form, 88 on release 1.2's RTL). The failing variant is a
+       scratch case of the simulator, not in the project.
+   * - G2
+     - ``make flat-timing`` bounds the fall of ``rst_n`` to every ready
+       and valid, with the port's output budget, by two periods, which
+       covers the second edge after the fall only when the fall comes just
+       after an edge. Interface specification, section Resets, promises
+       idle ports at the second edge, and that edge can come just over one
+       period after the fall. In B1's own case ``rst_n`` falls 150 ps
+       before an edge, so the second edge comes 1,150 ps after the fall at
+       1 GHz and 1,326 ps at 850 MHz. In release 1.2's flat run at the slow
+       corner, ``dev_req_ready`` falls at the port 814.4 ps after
+       ``rst_n`` and the device fabric needs it 640 ps before its edge,
+       1,454 ps in all, and ``mem1_req_valid`` needs 927.7 and 530 ps,
+       1,458 ps in all. Both miss the second edge at either grade, by
+       about 300 ps at 1 GHz, while the run reports 897.6 and 894.3 ps of
+       slack.
+     - medium
+     - Not made. The specification can promise idle ports from the third
+       edge after the fall, which the two-period bound does cover, since
+       that edge comes at least two periods after the fall. Keeping the
+       second edge would need a bound of one period and paths about
+       460 ps shorter at 1 GHz.
+     - ``make flat-timing`` (``rst_n`` to the readies and valids), which
+       checks the third edge. Nothing checks the second edge.
+   * - G3
+     - Physical design, section Speed grade, says that hold across the
+       slice edge does not depend on the period because the spine launches
+       slice inputs about 30 ps late and captures slice outputs about
+       30 ps early. That is the statement that T3 corrected. Sections Port
+       budgets and Clocking allow the spine's boundary registers at most
+       10 ps beyond the slices' spread and meet the rest of the slice's
+       30 ps with hold buffers.
+     - low
+     - Not made. The section should give the rule of Clocking, skew
+       within the allowance and hold buffers beyond it, and say that
+       neither depends on the period. The slice's own hold reports at the
+       fast corner are the same at 1.000 and 1.176 ns on the base layout.
+     - sign-off hold of ``signoff/dcoh_1ghz.toml`` and
+       ``signoff/dcoh.toml`` at the fast corner, the same at both grades
+       (24.6 ps into ``u_slice5/dreq_valid``, 44.3 ps out of
+       ``u_slice7/ord_data[31]``). ``make flat-timing`` was not run on
+       these layouts.
+   * - G4
+     - Section Speed grade gives a slice to spine path about 100 to 150 ps
+       of data delay and about 750 ps of setup slack at 1.000 ns, and the
+       part outside the slice 40% of the period. The sign-off of the base
+       layouts at the slow corner disagrees. At 1 GHz the top level reads
+       77.0 ps from ``u_slice7/rsp_valid`` to
+       ``u_bi_merge.g_source[7].stage_count[3]``, while the slice's own run
+       has 184.1 ps at ``rsp_valid`` against 400 ps outside, so the
+       spine's part takes about 507 ps. Into ``u_slice3/flip_cmd_data[4]``
+       the top level reads 189.9 ps and the slice at least 428.3 ps at
+       every ``flip_cmd_data`` bit, so the spine's part takes at least
+       638 ps, and into ``u_slice7/hreq_valid`` 197.7 against 386.1 ps,
+       about 588 ps. At 850 MHz the same paths are 37, 168 and 118 ps over
+       the 470 ps share. These figures include the skew of the spine's
+       boundary registers. A change inside the slice that uses its own
+       budget there passes the slice's sign-off and fails the top level by
+       up to 238 ps. The table's 85 ps for clock to output and setup also
+       fits SLVT flops (65.4 ps to ``QN`` of ``SDFHx1_ASAP7_75t_SL``),
+       while the port registers are RVT (90.2 ps, and setup times of 20.7
+       to 34.2 ps).
+     - medium
+     - Not made. The spine's logic on these paths (the flip sequencer's
+       command register, the lanes' valid registers and the BISnp merge's
+       counts that ``rsp_valid`` feeds) must keep to 40% of the period, or
+       the slice's budgets must be set from the spine's real part. The
+       section's figures should come from the sign-off.
+     - sign-off ``slack`` of ``signoff/dcoh_1ghz.toml``,
+       ``signoff/dcoh.toml`` and the two slice configurations on the same
+       layouts. Nothing compares the top level's part with the slice's
+       budget.
+   * - G5
+     - Section Speed grade cites run record Speed grade for the endpoints
+       that release 1.2's layouts miss at 1.000 ns and for the reflow that
+       met every path at both levels, and ``runs/`` holds no such record.
+       The group tables match the output of ``flow/slack_groups.tcl``
+       (522 slice and 303 top endpoints, against 481 and 268 in the
+       sign-off command's count), but neither count nor the least period of
+       1.170 ns can be traced in the repository.
+     - low
+     - Not made. The record is to be written from the base run.
+     - nothing in the project yet
 
 The fourth review worked the following cases through and found no other
 failure. Which of them ran in the simulator is said with each.
@@ -480,3 +594,74 @@ almost never make a start page equal a slot page. The simulation of the
 routed netlist above covers the entries that took part, which included
 reused ones, but no equivalence check of that netlist against the patched
 RTL was run in this review.
+
+The sixth review worked the following cases through on the first form of
+the new wake (``late_pending_release`` into each entry's wake, the rest as
+in release 1.2) and found no other failure. A scratch monitor, bound into every slice, checked
+that a request waiting for a slot names a held slot of its own page and
+direction, that it wakes within two cycles of a start that releases it and
+never without one, and that the requests of one line retire in the order of
+their allocation. It ran with every test of the testbench's list (seed 1)
+and with a scratch case in which slice 5 holds eight slots behind slow
+flips, 6 to 12 reads of idle bias sets wait for any slot, and device reads,
+device writes and host reads of the same lines and pages follow them, with
+seeds 1 to 6, alone and with each disturbance below. Over these runs 11,313
+slot waits and 17,678 waits for any slot woke 28,702 times, with no error of
+the monitor, and every run passed except ``+test=resets``, which stopped at
+its own precondition as on release 1.2's RTL (see the fourth review).
+
+Requests of one line keep their order. A follower of a request that waits
+for a slot waits on that entry and is released only by its retirement, and
+the later wake changes no line compare, tail or replay choice. No line
+retired ahead of an older entry of the same line.
+
+No wait names a start that has already happened, and none waits for a start
+that never comes. A start frees its slot at the next edge, so a request that
+begins to wait for a slot in the cycle after a start (475 times in the
+runs) finds that slot free, and the registered release of that cycle acts
+only on entries that were already waiting. A wait cannot begin in the
+cycle of a start, because the start occupies S5, and a follower decided in
+S1 in that cycle (230 times) waits on an entry, a BIRsp or a flip, whose
+wakes the change leaves as they were. Two starts never come in consecutive
+cycles, since only one bias operation is in S1 to S5 or in the write buffer
+at a time, so the one register of releases loses none. A start while a
+woken request is in S1 to S5 (1,175 times, counted for each such request)
+frees its slot before that request reaches S5. A request waits for any slot
+only while all eight are held, and each held slot is sent to the sequencer
+and started, so a start still comes.
+
+A flip that ends while a woken request replays releases its transition
+entry only once its bias row has reached the SRAM. A replay that passes S1
+after that reads the new bias, and one that passed before it follows the
+flip and is woken by the end, which stays in the cycle of the end.
+
+A reset of ``rst_n`` clears ``late_pending_release`` with the tracker and
+the slots. With slot waiters and 6 to 12 readers waiting for any slot in
+slice 5, the slice asked for no flip between the reset and the next request,
+and a new host read of a device-bias page was granted after the sweep. A
+reset of ``ring_rst_n`` alone touches no tracker state, and every waiting
+read was granted after it.
+
+With both memory ports, the host response and BISnp channels and the device
+completion channel held not ready for 150 to 300 cycles while starts woke
+waiters, S1 found ready entries without room for their outputs in 184 to
+347 cycles of each such run, flips kept taking S1, and every read was
+granted once the channels were ready again.
+
+The slice port budgets are 400 ps outside at 1.000 ns and 470.4 ps at
+1.176 ns, which the 850 MHz configuration states as 0.470 ns, and the scan
+ports get 40% of half the period, 200 and 235.2 ps. The base layout, built
+at 1.000 ns, passed the sign-off command's slack, clocks and sdc checks in
+both slice configurations. Its worst setup slack is 54.6 ps at 1 GHz, into
+``u_tracker.state`` from S4's valid bit, and 143.0 ps at 850 MHz, at
+``scan_out[7]``, and every port path has 105.6 ps more setup slack at
+850 MHz. The fast-corner hold reports of the two configurations are the
+same (8.1 ps in all, 12.4 ps at the inputs), so the slice's hold does not
+depend on the period, and its port registers lie within 13.6 ps of their
+mean arrival against 50 ps at 1 GHz. Of the top level only the timing
+reports of both configurations were read. The worst setup slack at the
+slow corner is 3.0 ps at 1 GHz, at ``dev_req_data[0]``, and 58.9 ps at
+850 MHz, from ``scan_in[0]`` into ``u_slice0``, and the fast-corner hold
+is the same at both grades (4.5 ps in all). The flat runs of both grades
+had not been made on these layouts, and no layout or equivalence check of
+either form of the new wake was part of this review.
