@@ -14,9 +14,10 @@ and Interface specification, commits 5ee2c34 and f42fd0b),
 routed slice. A sixth review, from which G1 to G5 come, took the 1 GHz
 grade of release 2.0: section Speed grade of Physical design (commit
 eb4847b), the constraints and sign-off configurations of each grade (commit
-91df49d) and the first form of the tracker's new wake, in which a request
-that waits for a flip request slot wakes one cycle after the start. Each
-review worked concrete cases through the design, and
+91df49d) and two forms of the tracker's new wake for a request that waits
+for a flip request slot, first one cycle after the start and then from the
+start's slot match compared at S4. Each review worked concrete cases
+through the design, and
 every finding below was shown with a failing case. R1 to R11 come from the
 first review, C1 to C6 from the second, T1 to T3 from the review of the
 clock tree, Q1, B1 and B2 from the fourth, and E1 and E2 from the fifth.
@@ -298,9 +299,12 @@ Physical design, except where a row says that its fix is not made.
        at the cost of one cycle for each start. It is not made, since the
        slice meets setup and hold at every corner and the change would
        alter the function again. Release 2.0 first made that change, and
-       G1 shows its cost, so the wake is to come instead from the start's
-       slot match, computed at S4 into a register, in the start's own
-       cycle as in release 1.2. That form was not reviewed here.
+       G1 shows its cost. The wake now comes from the start's slot match,
+       compared at S4 and registered, in the start's own cycle, so S5's
+       decision and the eight page compares no longer reach the tracker's
+       state. This form was simulated before it was committed, so no
+       commit is named here, and its timing was not measured in this
+       review.
      - sign-off ``slack`` of ``signoff/dcoh_slice_eco.toml`` and
        ``make wake-path`` (run record Release 1.2)
    * - E2
@@ -330,10 +334,9 @@ Physical design, except where a row says that its fix is not made.
    * - G1
      - In the first form of the change, the tracker wakes a request that
        waits for a flip request slot from ``late_pending_release``, so its
-       replay reaches S1 one cycle later,
-       in the cycle in which the slice's next flip start would enter S1.
-       Replays go ahead of flip operations, so each start of a chain slips
-       by one more cycle. In the "eight held slots" case of
+       replay reaches S1 one cycle later, in the cycle in which the slice's
+       next flip start would enter S1. Replays go ahead of flip operations,
+       so each start of a chain slips by one more cycle. In the "eight held slots" case of
        ``+test=latency``, slice 5 applies the starts of slots 1 to 7 and of
        the read's own slot 1 to 8 cycles later than release 1.2's RTL, and
        the read of the idle set is granted in 96 cycles against 88, 4
@@ -343,14 +346,14 @@ Physical design, except where a row says that its fix is not made.
        a grant within 100 cycles (Testbench, section Rules of the model)
        fails. Delays of 29, 30, 38, 46 and 54 cycles also give 101.
      - low
-     - Not made in the form reviewed. The wake is to come instead from a
-       slot match of the start computed at S4 into a register (E1), in the
-       start's own cycle, which keeps release 1.2's pace. That form was not
-       reviewed here. On release 1.2's RTL the same variants reach 98
-       cycles, 2 inside the limit.
-     - the "eight held slots" case of ``+test=latency`` (96 cycles on the
-       first form, 88 on release 1.2's RTL). The failing variant is a
-       scratch case of the simulator, not in the project.
+     - Made in the second form (E1). The start's slot match is compared at
+       S4 and registered, with the slot that S5 writes in that cycle, and
+       the wake stays in the start's own cycle. That form grants the read
+       in 88 cycles and the variants in 90 to 98 cycles, as release 1.2's
+       RTL does, which leaves those variants 2 cycles of margin.
+     - the "eight held slots" case of ``+test=latency`` (88 cycles, 96 on
+       the first form). The variants are a scratch case of the simulator,
+       not in the project.
    * - G2
      - ``make flat-timing`` bounds the fall of ``rst_n`` to every ready
        and valid, with the port's output budget, by two periods, which
@@ -595,20 +598,25 @@ routed netlist above covers the entries that took part, which included
 reused ones, but no equivalence check of that netlist against the patched
 RTL was run in this review.
 
-The sixth review worked the following cases through on the first form of
-the new wake (``late_pending_release`` into each entry's wake, the rest as
-in release 1.2) and found no other failure. A scratch monitor, bound into every slice, checked
+The sixth review worked the following cases through on both forms of the
+new wake, the first with ``late_pending_release`` in each entry's wake and
+the second with the start's slot match registered from S4, and found no
+other failure. A scratch monitor, bound into every slice, checked
 that a request waiting for a slot names a held slot of its own page and
 direction, that it wakes within two cycles of a start that releases it and
 never without one, and that the requests of one line retire in the order of
-their allocation. It ran with every test of the testbench's list (seed 1)
+their allocation. It also checked that no slot of a start's page and
+direction is held after the start. It ran with every test of the testbench's list (seed 1)
 and with a scratch case in which slice 5 holds eight slots behind slow
 flips, 6 to 12 reads of idle bias sets wait for any slot, and device reads,
 device writes and host reads of the same lines and pages follow them, with
-seeds 1 to 6, alone and with each disturbance below. Over these runs 11,313
-slot waits and 17,678 waits for any slot woke 28,702 times, with no error of
-the monitor, and every run passed except ``+test=resets``, which stopped at
-its own precondition as on release 1.2's RTL (see the fourth review).
+seeds 1 to 6, alone and with each disturbance below. On the second form
+these runs made 11,354 slot waits and 17,820 waits for any slot, which
+woke 28,926 times, and 61,871 starts, with no error of the monitor, and the
+first form gave no error either. Every run passed except ``+test=resets``,
+which stopped at its own precondition as on release 1.2's RTL (see the
+fourth review). On the second form every scratch run and every figure of
+the test list gave the same lines as release 1.2's RTL.
 
 Requests of one line keep their order. A follower of a request that waits
 for a slot waits on that entry and is released only by its retirement, and
@@ -617,16 +625,20 @@ retired ahead of an older entry of the same line.
 
 No wait names a start that has already happened, and none waits for a start
 that never comes. A start frees its slot at the next edge, so a request that
-begins to wait for a slot in the cycle after a start (475 times in the
-runs) finds that slot free, and the registered release of that cycle acts
-only on entries that were already waiting. A wait cannot begin in the
+begins to wait for a slot in the cycle after a start (502 times in the
+runs of the second form) finds that slot free, and in the first form the registered release
+of that cycle acts only on entries that were already waiting. A wait cannot begin in the
 cycle of a start, because the start occupies S5, and a follower decided in
 S1 in that cycle (230 times) waits on an entry, a BIRsp or a flip, whose
 wakes the change leaves as they were. Two starts never come in consecutive
 cycles, since only one bias operation is in S1 to S5 or in the write buffer
 at a time, so the one register of releases loses none. A start while a
-woken request is in S1 to S5 (1,175 times, counted for each such request)
-frees its slot before that request reaches S5. A request waits for any slot
+woken request is in S1 to S5 (1,079 times, counted for each such request)
+frees its slot before that request reaches S5. In the second form the
+compare at S4 is exact, because no start can be in S5 while another is in
+S4, so no slot is freed between the compare and the start. The one slot
+that S5 can write in that cycle is compared as written, and a start whose
+bias row has a double error is left out at S4 as S5 leaves it out. A request waits for any slot
 only while all eight are held, and each held slot is sent to the sequencer
 and started, so a start still comes.
 
@@ -635,8 +647,8 @@ entry only once its bias row has reached the SRAM. A replay that passes S1
 after that reads the new bias, and one that passed before it follows the
 flip and is woken by the end, which stays in the cycle of the end.
 
-A reset of ``rst_n`` clears ``late_pending_release`` with the tracker and
-the slots. With slot waiters and 6 to 12 readers waiting for any slot in
+A reset of ``rst_n`` clears the registered release of either form with the
+tracker and the slots. With slot waiters and 6 to 12 readers waiting for any slot in
 slice 5, the slice asked for no flip between the reset and the next request,
 and a new host read of a device-bias page was granted after the sweep. A
 reset of ``ring_rst_n`` alone touches no tracker state, and every waiting
@@ -644,8 +656,8 @@ read was granted after it.
 
 With both memory ports, the host response and BISnp channels and the device
 completion channel held not ready for 150 to 300 cycles while starts woke
-waiters, S1 found ready entries without room for their outputs in 184 to
-347 cycles of each such run, flips kept taking S1, and every read was
+waiters, S1 found ready entries without room for their outputs in 134 to
+413 cycles of each such run, flips kept taking S1, and every read was
 granted once the channels were ready again.
 
 The slice port budgets are 400 ps outside at 1.000 ns and 470.4 ps at
@@ -663,5 +675,5 @@ reports of both configurations were read. The worst setup slack at the
 slow corner is 3.0 ps at 1 GHz, at ``dev_req_data[0]``, and 58.9 ps at
 850 MHz, from ``scan_in[0]`` into ``u_slice0``, and the fast-corner hold
 is the same at both grades (4.5 ps in all). The flat runs of both grades
-had not been made on these layouts, and no layout or equivalence check of
-either form of the new wake was part of this review.
+had not been made on these layouts, and no layout, timing or equivalence
+check of either form of the new wake was part of this review.
