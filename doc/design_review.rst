@@ -370,13 +370,15 @@ Physical design, except where a row says that its fix is not made.
        about 300 ps at 1 GHz, while the run reports 897.6 and 894.3 ps of
        slack.
      - medium
-     - Not made. The specification can promise idle ports from the third
-       edge after the fall, which the two-period bound does cover, since
-       that edge comes at least two periods after the fall. Keeping the
+     - Made in the specification (commit 27f5885): Interface
+       specification, section Resets, promises idle ports from the third
+       edge after the fall, which the two-period bound covers, since that
+       edge comes at least two periods after the fall, and the host link
+       and device fabric hold their requests for two cycles. Keeping the
        second edge would need a bound of one period and paths about
        460 ps shorter at 1 GHz.
-     - ``make flat-timing`` (``rst_n`` to the readies and valids), which
-       checks the third edge. Nothing checks the second edge.
+     - ``make flat-timing`` (``rst_n`` to the readies and valids), in the
+       functional mode at both grades.
    * - G3
      - Physical design, section Speed grade, says that hold across the
        slice edge does not depend on the period because the spine launches
@@ -386,10 +388,9 @@ Physical design, except where a row says that its fix is not made.
        10 ps beyond the slices' spread and meet the rest of the slice's
        30 ps with hold buffers.
      - low
-     - Not made. The section should give the rule of Clocking, skew
-       within the allowance and hold buffers beyond it, and say that
-       neither depends on the period. The slice's own hold reports at the
-       fast corner are the same at 1.000 and 1.176 ns on the base layout.
+     - Made (commit 27f5885): the section gives the rule of Clocking,
+       skew within the allowance and hold buffers beyond it, neither of
+       which depends on the period.
      - sign-off hold of ``signoff/dcoh_1ghz.toml`` and
        ``signoff/dcoh.toml`` at the fast corner, the same at both grades
        (24.6 ps into ``u_slice5/dreq_valid``, 44.3 ps out of
@@ -416,14 +417,16 @@ Physical design, except where a row says that its fix is not made.
        while the port registers are RVT (90.2 ps, and setup times of 20.7
        to 34.2 ps).
      - medium
-     - Not made. The spine's logic on these paths (the flip sequencer's
-       command register, the lanes' valid registers and the BISnp merge's
-       counts that ``rsp_valid`` feeds) must keep to 40% of the period, or
-       the slice's budgets must be set from the spine's real part. The
-       section's figures should come from the sign-off.
+     - Made in part (commit 27f5885). The section gives the spine's
+       measured part of these paths and the register-level figures of RVT
+       port registers, and says that a change inside the slice that uses
+       its full 60% there must be judged by the flat run. The spine's
+       logic is not moved behind registers and the slice's budgets are not
+       set from the spine's part in release 2.0.
      - sign-off ``slack`` of ``signoff/dcoh_1ghz.toml``,
        ``signoff/dcoh.toml`` and the two slice configurations on the same
-       layouts. Nothing compares the top level's part with the slice's
+       layouts, and ``make flat-timing`` at both grades, which time these
+       paths whole. Nothing compares the top level's part with the slice's
        budget.
    * - G5
      - Section Speed grade cites run record Speed grade for the endpoints
@@ -434,8 +437,9 @@ Physical design, except where a row says that its fix is not made.
        sign-off command's count), but neither count nor the least period of
        1.170 ns can be traced in the repository.
      - low
-     - Not made. The record is to be written from the base run.
-     - nothing in the project yet
+     - Made (commit c53d970): run record Speed grade gives the sign-off
+       lines of both probes and the figures of attempt 1.
+     - run record Speed grade
 
 The fourth review worked the following cases through and found no other
 failure. Which of them ran in the simulator is said with each.
