@@ -120,3 +120,12 @@ if {$clk_period < 10000} {
   set_false_path -setup -to [get_pins {u_slice4/scan_in*}]
   set_false_path -setup -to [get_ports scan_out*]
 }
+
+# The chains enter u_slice0 from the scan inputs. In the functional mode scan_en is 0, so
+# each slice's first scan flop takes its D and not this data, which the flat run shows by
+# case analysis. The slice's timing view has no scan_en condition on the arc, so the path
+# is set false for setup at the functional period here.
+if {[dict exists $held scan_en] && [dict get $held scan_en] == 0} {
+  set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+    -to [get_pins {u_slice0/scan_in*}]
+}

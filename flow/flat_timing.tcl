@@ -63,6 +63,10 @@ set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
 if {$period < 10000} {
   set_false_path -setup -through [get_pins u_slice4/scan_in*]
 }
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}] \
+    -through [get_pins {u_slice0/scan_in*}]
+}
 
 if {[info exists load_only]} return
 

@@ -55,7 +55,9 @@ export CAP_MARGIN = 20
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_CLUSTER = 24
-export CLOCK_GATE_SPAN = 30
+# At 30 um a cluster of the S2 read registers reached across an SRAM pair's channel, and
+# its clock net took 220 um of wire and 30 ps over the rest of the tree.
+export CLOCK_GATE_SPAN = 20
 export CLOCK_SRAM_CELL = BUFx4f_ASAP7_75t_SL
 export CLOCK_ROUTING_LAYERS = M4-M5
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_pre.tcl

@@ -117,8 +117,10 @@ proc worst_hold {pins} {
   expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}
 }
 
-# Balancing units: the registers of each group, padded at the group buffer's output, and
-# the registers behind each gate of a group, padded at the gate. A boundary unit also
+# Balancing units: the registers of each group, padded ahead of the group buffer, and the
+# registers behind each gate of a group, padded at the gate. A pad drives one pin, so that
+# each adds about CLOCK_PAD_STEP: a pad on the group buffer's output net drove the group's
+# whole tree, and one such pad added 115 ps where 16 were planned. A boundary unit also
 # keeps the pins where its hold against the slices is read: the data pins of registers
 # that capture slice outputs, and the slice pins that launching registers drive.
 set units {}
@@ -131,7 +133,7 @@ dict for {name kind} $::skew_groups {
   lassign [tree_below $output] registers gates
   set members {}
   if {[llength $registers]} {
-    lappend members [list $name [list -net [$output getName]] [lrange [$buffer getLocation] 0 1] $registers]
+    lappend members [list $name ahead [lrange [$buffer getLocation] 0 1] $registers]
   }
   foreach gate $gates {
     lassign [tree_below [[$gate findITerm GCLK] getNet]] registers
@@ -252,7 +254,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
   set added 0
   foreach unit $units {
     if {[allowance $unit] > 0} {
-      add_pad [dict get $unit location] {*}[dict get $unit pad]
+      if {[dict get $unit pad] eq "ahead"} {
+        pad_ahead [$block findInst [dict get $unit name]]
+      } else {
+        add_pad [dict get $unit location] {*}[dict get $unit pad]
+      }
       incr added
     }
   }

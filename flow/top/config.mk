@@ -53,7 +53,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 10
+
+# Repair aims 30 ps beyond zero: on the device ingress's input paths the flow read 11.4 ps
+# where the flat run at 1.000 ns read -4.2 ps, since the flat run's mean clock arrival
+# includes the slices' registers.
+export SETUP_SLACK_MARGIN = 30
 
 # Trunk and H-tree on M6 and M7. Their buffers are SLVT, because the trunk and the H-tree
 # take over half of the insertion budget. The trunk has a buffer every 260 um or less.
