@@ -11,6 +11,8 @@ const
   HOST_EVICTS: true;
   DEVICE_LINES: LINE_COUNT;
   DRAIN_CYCLES: 96;
+  START_AHEAD: false;
+  FOREIGN_STARTS: false;
 
   RULE_SET_CONFLICT: true;
   RULE_BUFFER_HOLD: true;
@@ -20,11 +22,14 @@ const
   RULE_PAGE_COMPARE: true;
   RULE_FLIP_CHANNEL: true;
   RULE_ANY_START: true;
+  RULE_QUEUED_START: true;
 
   PAGE_COUNT: LINE_COUNT / LINES_PER_PAGE;
   OUTSTANDING: 2 * LANE_DEPTH + TRACKER_ENTRIES;
   BACKGROUND_ADDRESS: LINE_COUNT;
   HOST_CHOICES: 2 * LINE_COUNT + 1;
+  END_BASE: FLIP_SLOTS;
+  FOREIGN_BASE: FLIP_SLOTS + PAGE_COUNT;
 
 type
   line_t: 0..LINE_COUNT-1;
@@ -44,12 +49,12 @@ type
   device_input_t: 0..LINE_COUNT;
   birsp_input_t: 0..LINE_COUNT;
   slot_t: 0..FLIP_SLOTS-1;
-  flip_input_t: 0..FLIP_SLOTS + PAGE_COUNT;
+  flip_input_t: 0..FOREIGN_BASE + 2 * PAGE_COUNT;
 
   state_t: enum { FILTER_I, FILTER_E };
   opcode_t: enum { RD_OWN, EVICT, DEV, BACKGROUND_WRITE, FLIP_START, FLIP_END };
-  wait_t: enum { ACTIVE, READY, FOLLOW, WAIT_BIRSP, WAIT_START, WAIT_END, WAIT_SLOT };
-  source_t: enum { FROM_TRACKER, FROM_FLIP, FROM_BACKGROUND };
+  wait_t: enum { ACTIVE, READY, FOLLOW, FOLLOW_START, WAIT_BIRSP, WAIT_START, WAIT_END, WAIT_SLOT };
+  source_t: enum { FROM_TRACKER, FROM_FLIP, FROM_BACKGROUND, FROM_START };
   snoop_kind_t: enum { SNOOP_EVICT, SNOOP_HIT, SNOOP_FLIP };
   direction_t: enum { TO_HOST, TO_DEVICE };
   lookup_t: enum { LOOKUP_PENDING, LOOKUP_ISSUED, LOOKUP_DONE };
@@ -78,6 +83,14 @@ type
 
   row_t: array [way_t] of way_record_t;
 
+  slot_set_t: array [slot_t] of boolean;
+
+  queued_t: record
+    page: page_t;
+    direction: direction_t;
+    ready: boolean;
+  end;
+
   operation_t: record
     source: source_t;
     entry: tracker_index_t;
@@ -85,6 +98,9 @@ type
     op: opcode_t;
     row: row_t;
     host_bias: boolean;
+    page: page_t;
+    direction: direction_t;
+    match: slot_set_t;
   end;
 
   buffered_write_t: record
@@ -114,6 +130,7 @@ type
     bias_host: array [page_t] of boolean;
     flights: array [page_t] of flight_record_t;
     slots: array [slot_t] of flip_request_t;
+    queued: queued_t;
   end;
 
 var
@@ -306,15 +323,29 @@ begin
   return true;
 end;
 
-procedure flip_start(var s: slice_t; slot: slot_t);
-var request: flip_request_t;
-    held: boolean;
+-- A start in S5 frees the slots that it matched and wakes their waiters. Slots
+-- are merged by page and direction, so no other slot may still hold its flip.
+procedure flip_apply(var s: slice_t; page: page_t; direction: direction_t; match: slot_set_t);
+var held: boolean;
+    freed: boolean;
 begin
-  request := s.slots[slot];
-  undefine s.slots[slot];
+  freed := false;
+  for slot: slot_t do
+    if match[slot] then
+      undefine s.slots[slot];
+      if RULE_ANY_START | slot = 0 then
+        freed := true;
+      end;
+    end;
+  end;
+  for slot: slot_t do
+    if slot_match(s, slot, page, direction) then
+      error "a flip start leaves a request of its page and direction held";
+    end;
+  end;
 
   -- requests that found every slot held
-  if RULE_ANY_START | slot = 0 then
+  if freed then
     for t: tracker_index_t do
       if !isundefined(s.tracker[t].wait) then
         if s.tracker[t].wait = WAIT_SLOT then
@@ -324,25 +355,94 @@ begin
     end;
   end;
 
-  if request.direction = TO_HOST then
-    held := page_host(s, request.page);
+  if direction = TO_HOST then
+    held := page_host(s, page);
   else
-    held := !page_host(s, request.page);
+    held := !page_host(s, page);
   end;
   if held then
-    wake(s, request.page, WAIT_START);
-    wake(s, request.page, WAIT_END);
+    wake(s, page, WAIT_START);
+    wake(s, page, WAIT_END);
   else
-    s.flights[request.page].direction := request.direction;
-    if request.direction = TO_DEVICE then
+    s.flights[page].direction := direction;
+    if direction = TO_DEVICE then
       for line: line_t do
-        if page_of(line) = request.page then
-          s.flights[request.page].lookup[line] := LOOKUP_PENDING;
+        if page_of(line) = page then
+          s.flights[page].lookup[line] := LOOKUP_PENDING;
         end;
       end;
     end;
-    wake(s, request.page, WAIT_START);
+    wake(s, page, WAIT_START);
   end;
+  wake(s, page, FOLLOW_START);
+end;
+
+function slots_matching(slots: array [slot_t] of flip_request_t; page: page_t; direction: direction_t): slot_set_t;
+var match: slot_set_t;
+begin
+  for slot: slot_t do
+    match[slot] := !isundefined(slots[slot].page);
+    if match[slot] then
+      match[slot] := slots[slot].page = page & slots[slot].direction = direction;
+    end;
+  end;
+  return match;
+end;
+
+procedure flip_start(var s: slice_t; slot: slot_t);
+var match: slot_set_t;
+begin
+  for other: slot_t do
+    match[other] := other = slot;
+  end;
+  flip_apply(s, s.slots[slot].page, s.slots[slot].direction, match);
+end;
+
+-- flip inputs: starts of own slots, ends, and starts that other slices asked for
+function start_input(flip_in: flip_input_t): boolean;
+begin
+  return (flip_in > 0 & flip_in <= END_BASE) | flip_in > FOREIGN_BASE;
+end;
+
+function end_input(flip_in: flip_input_t): boolean;
+begin
+  return flip_in > END_BASE & flip_in <= FOREIGN_BASE;
+end;
+
+function foreign_page(flip_in: flip_input_t): page_t;
+begin
+  return (flip_in - FOREIGN_BASE - 1) / 2;
+end;
+
+function foreign_direction(flip_in: flip_input_t): direction_t;
+begin
+  if (flip_in - FOREIGN_BASE - 1) % 2 = 0 then
+    return TO_HOST;
+  end;
+  return TO_DEVICE;
+end;
+
+-- a start queued in the slice or in S2 to S5
+function start_on_way(var s: slice_t; page: page_t): boolean;
+begin
+  if !isundefined(s.queued.page) then
+    if s.queued.page = page then
+      return true;
+    end;
+  end;
+  for stage: stage_t do
+    if !isundefined(s.stages[stage].source) then
+      if s.stages[stage].source = FROM_START & s.stages[stage].page = page then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function start_blocks(var s: slice_t; page: page_t): boolean;
+begin
+  return RULE_QUEUED_START & start_on_way(s, page);
 end;
 
 procedure flip_end(var s: slice_t; page: page_t);
@@ -651,14 +751,33 @@ begin
       return false;
     end;
   end;
-  if flip_in > 0 & flip_in <= FLIP_SLOTS then
+  if flip_in > 0 & flip_in <= END_BASE then
     if !flip_start_ready(s, flip_in - 1) then
       return false;
     end;
   end;
-  if flip_in > FLIP_SLOTS then
-    if !flip_done(s, flip_in - FLIP_SLOTS - 1) then
+  if end_input(flip_in) then
+    if !flip_done(s, flip_in - END_BASE - 1) then
       return false;
+    end;
+  end;
+  if flip_in > FOREIGN_BASE then
+    if !FOREIGN_STARTS | !RULE_FLIP_CHANNEL | !isundefined(s.flights[foreign_page(flip_in)].direction) then
+      return false;
+    end;
+  end;
+
+  -- bias operations pass S1 to S5 one at a time
+  if START_AHEAD & RULE_FLIP_CHANNEL & start_input(flip_in) then
+    if !isundefined(s.queued.page) then
+      return false;
+    end;
+    for stage: stage_t do
+      if !isundefined(s.stages[stage].source) then
+        if s.stages[stage].source = FROM_START then
+          return false;
+        end;
+      end;
     end;
   end;
   if flip_in > 0 & !RULE_FLIP_CHANNEL then
@@ -673,7 +792,7 @@ end;
 
 procedure cycle(var s: slice_t; host_in: host_input_t; device_in: device_input_t;
                 birsp_in: birsp_input_t; flip_in: flip_input_t);
-var choice: 0..3;
+var choice: 0..4;
     chosen: tracker_index_t;
     lane: lane_t;
     flip_line: line_t;
@@ -686,8 +805,10 @@ var choice: 0..3;
     line: line_t;
     room: boolean;
     written: buffer_count_t;
+    page: page_t;
+    direction: direction_t;
 begin
-  -- S1 choice: replay, then flip lookup, then the older lane head
+  -- S1 choice: replay, then a queued start, then flip lookup, then the older lane head
   choice := 0;
   found := false;
   for t: tracker_index_t do
@@ -702,6 +823,10 @@ begin
   end;
   if found then
     choice := 1;
+  elsif !isundefined(s.queued.page) then
+    if s.queued.ready then
+      choice := 4;
+    end;
   end;
 
   if choice = 0 then
@@ -747,6 +872,8 @@ begin
   case 1:
     if conflict(s, chosen) then
       s.tracker[chosen].wait := FOLLOW;
+    elsif start_blocks(s, page_of(s.tracker[chosen].request.address)) then
+      s.tracker[chosen].wait := FOLLOW_START;
     elsif !set_busy(s, s.tracker[chosen].request.address) & room then
       lookup := true;
       issued.source := FROM_TRACKER;
@@ -784,6 +911,10 @@ begin
       pop_lane(s, lane);
       s.tracker[free_entry].request := request;
       s.tracker[free_entry].wait := FOLLOW;
+    elsif start_blocks(s, page_of(request.address)) then
+      pop_lane(s, lane);
+      s.tracker[free_entry].request := request;
+      s.tracker[free_entry].wait := FOLLOW_START;
     elsif !set_busy(s, request.address) & room then
       pop_lane(s, lane);
       s.tracker[free_entry].request := request;
@@ -794,6 +925,22 @@ begin
       issued.address := request.address;
       issued.op := request.op;
     end;
+
+  case 4:
+    if room then
+      lookup := true;
+      issued.source := FROM_START;
+      issued.address := BACKGROUND_ADDRESS;
+      issued.page := s.queued.page;
+      issued.direction := s.queued.direction;
+      undefine s.queued;
+    end;
+  end;
+
+  -- A start is seen by the S1 compare for at least one cycle before it takes S1,
+  -- as the slice's command queue makes it visible in the cycle in which S1 chooses it.
+  if !isundefined(s.queued.page) then
+    s.queued.ready := true;
   end;
 
   -- SRAM read for the lookup, or else one buffered write
@@ -818,7 +965,20 @@ begin
     undefine s.buffer[s.buffer_count];
   end;
 
+  -- a start in S4 is matched against the slots before S5 writes them
+  if !isundefined(s.stages[4].source) then
+    if s.stages[4].source = FROM_START then
+      s.stages[4].match := slots_matching(s.slots, s.stages[4].page, s.stages[4].direction);
+    end;
+  end;
+
   -- S5 and the shift
+  if !isundefined(s.stages[5].source) & START_AHEAD then
+    if s.stages[5].source = FROM_START then
+      flip_apply(s, s.stages[5].page, s.stages[5].direction, s.stages[5].match);
+      undefine s.stages[5];
+    end;
+  end;
   if !isundefined(s.stages[5].source) then
     written := s.buffer_count;
     finish(s, s.stages[5]);
@@ -860,18 +1020,30 @@ begin
   end;
 
   -- flip commands
-  if flip_in > FLIP_SLOTS then
+  if end_input(flip_in) then
     if RULE_FLIP_CHANNEL then
-      flip_end(s, flip_in - FLIP_SLOTS - 1);
+      flip_end(s, flip_in - END_BASE - 1);
     else
-      push_lane(s, HOST_LANE, FLIP_END, flip_in - FLIP_SLOTS - 1);
+      push_lane(s, HOST_LANE, FLIP_END, flip_in - END_BASE - 1);
+    end;
+  elsif start_input(flip_in) & RULE_FLIP_CHANNEL then
+    if flip_in > FOREIGN_BASE then
+      page := foreign_page(flip_in);
+      direction := foreign_direction(flip_in);
+    else
+      page := s.slots[flip_in - 1].page;
+      direction := s.slots[flip_in - 1].direction;
+    end;
+
+    if START_AHEAD then
+      s.queued.page := page;
+      s.queued.direction := direction;
+      s.queued.ready := false;
+    else
+      flip_apply(s, page, direction, slots_matching(s.slots, page, direction));
     end;
   elsif flip_in > 0 then
-    if RULE_FLIP_CHANNEL then
-      flip_start(s, flip_in - 1);
-    else
-      push_lane(s, HOST_LANE, FLIP_START, flip_in - 1);
-    end;
+    push_lane(s, HOST_LANE, FLIP_START, flip_in - 1);
   end;
 
   -- arrivals, the host first in the same cycle
@@ -893,7 +1065,7 @@ function quiescent(var s: slice_t): boolean;
 begin
   return s.lanes[HOST_LANE].count = 0 & s.lanes[DEVICE_LANE].count = 0 &
          outstanding(s) = 0 & s.buffer_count = 0 &
-         (forall slot: slot_t do !slot_held(s, slot) endforall) &
+         (forall slot: slot_t do !slot_held(s, slot) endforall) & isundefined(s.queued.page) &
          (forall stage: stage_t do isundefined(s.stages[stage].source) endforall) &
          (forall page: page_t do isundefined(s.flights[page].direction) endforall) &
          (forall line: line_t do isundefined(s.owed[line]) endforall);
@@ -950,6 +1122,7 @@ begin
   undefine slice.owed;
   undefine slice.flights;
   undefine slice.slots;
+  undefine slice.queued;
 end;
 
 ruleset host_in: host_input_t; device_in: device_input_t;
@@ -971,6 +1144,23 @@ invariant "a request waits for a flip slot only while every slot is held"
   forall t: tracker_index_t do
     (!isundefined(slice.tracker[t].wait) & slice.tracker[t].wait = WAIT_SLOT) ->
       forall slot: slot_t do slot_held(slice, slot) endforall
+  endforall;
+
+invariant "a request waits for its flip only while it is asked for or in flight"
+  forall t: tracker_index_t do
+    (!isundefined(slice.tracker[t].wait) &
+     (slice.tracker[t].wait = WAIT_START | slice.tracker[t].wait = WAIT_END)) ->
+      (exists slot: slot_t do
+         slot_match(slice, slot, page_of(slice.tracker[t].request.address),
+                    slice.tracker[t].wait = WAIT_START ? TO_HOST : TO_DEVICE)
+       endexists) |
+      (slice.tracker[t].wait = WAIT_END & page_flipping(slice, page_of(slice.tracker[t].request.address)))
+  endforall;
+
+invariant "a request follows a start only while the start is on its way"
+  forall t: tracker_index_t do
+    (!isundefined(slice.tracker[t].wait) & slice.tracker[t].wait = FOLLOW_START) ->
+      start_on_way(slice, page_of(slice.tracker[t].request.address))
   endforall;
 
 liveness "every request completes"
@@ -1000,6 +1190,12 @@ cover "a request waits for a flip slot"
   FLIP_SLOTS >= PAGE_COUNT |
   exists t: tracker_index_t do
     !isundefined(slice.tracker[t].wait) & slice.tracker[t].wait = WAIT_SLOT
+  endexists;
+
+cover "a request follows a start on its way"
+  !START_AHEAD | !RULE_QUEUED_START | (DEVICE_LINES = 0 & !FOREIGN_STARTS) |
+  exists t: tracker_index_t do
+    !isundefined(slice.tracker[t].wait) & slice.tracker[t].wait = FOLLOW_START
   endexists;
 
 cover "the write buffer is full"

@@ -25,6 +25,9 @@ pipeline_order|pipeline.m|pass||LINE_COUNT=1 LANE_DEPTH=2
 pipeline_page|pipeline.m|pass||LINES_PER_PAGE=2 FILTER_SETS=2
 pipeline_buffer|pipeline.m|pass||LINE_COUNT=1 BACKGROUND=true
 pipeline_slots|pipeline.m|pass||LINE_COUNT=3 FILTER_SETS=3 TRACKER_ENTRIES=3 FLIP_SLOTS=2 DEVICE_LINES=0 HOST_EVICTS=false
+pipeline_rmw_ahead|pipeline.m|pass||START_AHEAD=true
+pipeline_slots_ahead|pipeline.m|pass||LINE_COUNT=3 FILTER_SETS=3 TRACKER_ENTRIES=3 FLIP_SLOTS=2 DEVICE_LINES=0 HOST_EVICTS=false START_AHEAD=true
+pipeline_foreign_starts|pipeline.m|pass||LINES_PER_PAGE=2 FILTER_SETS=2 START_AHEAD=true FOREIGN_STARTS=true
 messages_birsp_data|messages.m|device read returns stale data||RULE_BIRSP_DATA=false
 messages_snoop_write_first|messages.m|device read returns stale data||RULE_SNOOP_WRITE_FIRST=false
 messages_dirty_evict_no_write|messages.m|latest value of every line is kept||RULE_DIRTY_EVICT_NO_WRITE=false
@@ -46,6 +49,7 @@ pipeline_eviction_compare|pipeline.m|second BISnp owed||RULE_EVICTION_COMPARE=fa
 pipeline_page_compare|pipeline.m|lies in a host-bias page||RULE_PAGE_COMPARE=false LINES_PER_PAGE=2 FILTER_SETS=2 DRAIN_CYCLES=0
 pipeline_flip_channel|pipeline.m|deadlock||RULE_FLIP_CHANNEL=false LINE_COUNT=1 LANE_DEPTH=2 DRAIN_CYCLES=0
 pipeline_any_start|pipeline.m|flip slot only while every slot is held||RULE_ANY_START=false LINE_COUNT=3 FILTER_SETS=3 TRACKER_ENTRIES=3 FLIP_SLOTS=2 DEVICE_LINES=0 HOST_EVICTS=false DRAIN_CYCLES=0
+pipeline_queued_start|pipeline.m|leaves a request of its page and direction held||RULE_QUEUED_START=false START_AHEAD=true FOREIGN_STARTS=true LINE_COUNT=1 DRAIN_CYCLES=0
 pipeline_flip_channel_liveness|pipeline.m|liveness property|--deadlock-detection=off|RULE_FLIP_CHANNEL=false LINE_COUNT=1 LANE_DEPTH=2
 '
 
