@@ -24,7 +24,7 @@ ci:
 # these steps only while eco/ holds its patches.
 SIGNOFF_BUILD = route-slice views-slice final-top views-top
 SIGNOFF_LANES = "JOBS=7 run-signoff-dcoh_slice run-signoff-dcoh" "JOBS=7 run-signoff-dcoh_slice_1ghz run-signoff-dcoh_1ghz"
-SIGNOFF_CHECKS = flat-timing clock-figures scan-shift-top slice-utilization channel-widths hold-buffer-share \
+SIGNOFF_CHECKS = flat-timing flat-timing-1ghz clock-figures scan-shift-top slice-utilization channel-widths hold-buffer-share \
 	slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check
 
 signoff:

@@ -356,8 +356,9 @@ Flat timing and clock figures
 ``make flat-timing`` and ``make clock-figures`` (``tools/flat.mk``) time the
 whole engine flat and measure insertion delay, skew and tap spread from the
 corner pin, as Physical design describes. The functional mode is timed at
-both grades, 1.176 ns (``func``) and 1.000 ns (``func_1ghz``), and the
-shift mode at 10 ns, each at both corners. In the functional mode the flat
+both grades, 1.176 ns (``func``, with the shift mode at 10 ns, ``make
+flat-timing``) and 1.000 ns (``func_1ghz``, ``make flat-timing-1ghz``),
+each at both corners. In the functional mode the flat
 run also times the fall of ``rst_n`` to every ready and valid port through
 the reset synchronizers' clear, against two periods with each port's output
 budget. Each fails on the bad case in ``tests/cases/clocks_bad``
