@@ -1,6 +1,6 @@
-# Flat timing and clock figures in laypnr, one session for each corner and mode, the
-# functional mode at both grades (func at 1.176 ns, func_1ghz at 1.000 ns). The inputs
-# default to what the sign-off runs of both levels leave.
+# Flat timing and clock figures in laypnr, one session for each corner and mode: flat-timing
+# at 1.176 ns (func) and in the shift mode, flat-timing-1ghz in the functional mode at
+# 1.000 ns (func_1ghz). The inputs default to what the sign-off runs of both levels leave.
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= laypnr
@@ -18,7 +18,7 @@ FLAT_SDC_func ?= constraints/dcoh_func.sdc
 FLAT_SDC_func_1ghz ?= constraints/dcoh_1ghz_func.sdc
 FLAT_SDC_shift ?= constraints/dcoh_shift.sdc
 FLAT_CORNERS ?= slow fast
-FLAT_MODES ?= func func_1ghz shift
+FLAT_MODES ?= func shift
 
 # propagated behind the trees, ideal for placed levels
 FLAT_CLOCKS ?= propagated
@@ -42,7 +42,7 @@ FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_OUT=$(4) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SD
   if [ -s $(4)/$(5).txt ]; then cat $(4)/$(5).txt; else tail -n 20 $(4)/$(5).log; status=1; fi; echo;
 endef
 
-.PHONY: flat-timing clock-figures flat-timing-bad clock-figures-bad flat-timing-bad-fails clock-figures-bad-fails
+.PHONY: flat-timing flat-timing-1ghz clock-figures flat-timing-bad clock-figures-bad flat-timing-bad-fails clock-figures-bad-fails
 
 FLAT_TIMING_OUT ?= $(FLAT)/timing
 flat-timing: $(FLAT_INPUTS)
@@ -50,6 +50,9 @@ flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_TIMING_OUT)
 	@status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
 	  $(call flat_session,flow/flat_timing.tcl,$(corner),$(mode),$(FLAT_TIMING_OUT),$(corner)-$(mode)))) exit $$status
+
+flat-timing-1ghz:
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func_1ghz FLAT_TIMING_OUT=$(FLAT)/timing_1ghz
 
 FLAT_CLOCKS_OUT ?= $(FLAT)/clocks
 clock-figures: $(FLAT_INPUTS)
