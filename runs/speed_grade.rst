@@ -96,6 +96,128 @@ The top level's worst were the device ingress slots from ``dev_req_data``
 functional mode (58.9 ps). Both are input paths whose external part is
 fixed: 640 ps of the device fabric, and 40% of half the period for scan.
 
-So attempt 1 met 1 GHz at both levels. What it left was the tracker's wake
-as the slice's worst path, which the next attempt redesigns, and the thin
-margin of the device ingress at the top level.
+The flat run across both levels (``make flat-timing``, run afterwards on
+the same layouts) met 1.176 ns at both corners but missed 1.000 ns at the
+slow corner by 8.4 ps at 8 endpoints, all of them device ingress slots
+from ``dev_req_data``. The clock figures passed (insertion delay 571.3 ps,
+skew 59.8 ps at the slow corner).
+
+So attempt 1 met 1 GHz at each level alone but not flat. What it left was
+the tracker's wake as the slice's worst path, which the next attempt
+redesigns, and the device ingress at the top level.
+
+Attempt 2: the tracker's wake redesigned
+----------------------------------------
+
+The RTL of attempt 2 compares a flip start's page against the flip request
+slots at S4 and registers the match, so that the start frees its slots and
+wakes their waiters at S5 from a register (Design specification, flip
+request slots; design review E1 and G1). In this run the slot that S5
+writes in the cycle of the compare was compared as written. The RTL that
+landed (commit 63e1230) leaves that term out, since S1 makes every request
+of a page with a queued start follow it, which the pipeline model checks. The layouts were built again with
+no other change, and ``make signoff SIGNOFF_ARGS=--record`` ran on them in
+68 minutes.
+
+.. list-table:: Sign-off of attempt 2
+   :header-rows: 1
+
+   * - configuration
+     - setup (ps)
+     - hold (ps)
+     - power (mW)
+   * - ``dcoh_slice`` (1.176 ns)
+     - +128.2
+     - +6.4
+     - 30.93
+   * - ``dcoh_slice_1ghz``
+     - +51.3
+     - +6.4
+     - 36.18
+   * - ``dcoh`` (1.176 ns)
+     - +68.2
+     - +4.0
+     - 255.09
+   * - ``dcoh_1ghz``
+     - +1.5
+     - +4.0
+     - 298.22
+
+All four configurations gave SIGNOFF PASS. Two own checks failed. The flat
+run missed 1.000 ns by 4.2 ps at two device ingress slots. The insertion
+delay was 630.3 ps against 600, at ``u_bi_merge.birsp_valid[3]``, whose
+clock passed a pad buffer with 115 ps of delay:
+
+.. code-block:: none
+
+   clk_spine2_late7432/Y (BUFx16f_ASAP7_75t_SL)   1367.9
+   clk_pad7974/Y (BUFx2_ASAP7_75t_L)               1483.1
+   clkbuf_leaf_9_clk_spine2_late7433/Y             1542.3
+
+The balancing script had put that pad on the group buffer's output net, so
+a BUFx2 drove the group's whole tree, where 16 ps a pad had been planned.
+Column 2's normal registers then came out 61.7 ps after the slices, and
+the slices' taps were padded to follow. In the slice, the worst endpoint
+was still ``u_tracker.state`` (45.8 ps in the script's count), now on the
+path from S3's valid bit through S1's allocation decision, no longer from
+the release of a flip request slot.
+
+Attempt 3: the clock pads, the repair margin and the slice's gate clusters
+---------------------------------------------------------------------------
+
+Commit 2fd1432 gathers the fixes of the two failures and of one found on
+the way:
+
+- Every balancing pad goes ahead of its group buffer and drives one pin,
+  so each adds about the planned 16 ps.
+- The top level's repair aims 30 ps beyond zero, since the flow read
+  +11.4 ps on ``dev_req_data[75]`` where the flat run read -4.2 ps. The
+  flat run takes its port budgets from the mean arrival of all the
+  engine's registers, the slices' included, which comes later than the
+  spine's.
+- A first run with these two fixes put the insertion delay at 611.9 ps in
+  ``u_slice1/u_lookup.u_raw``: one clock-gate copy of the S2 read
+  registers had a cluster 21.5 um wide across an SRAM pair's channel, and
+  its clock net took 220 um of wire and 30 ps more than the rest of the
+  tree. Gate clusters now span at most 20 um.
+- The same run failed the top level's 1 GHz slack by 14.1 ps from
+  ``scan_in[0]`` to ``u_slice0/scan_in[0]``. In the functional mode
+  ``scan_en`` is 0 and the slice's first scan flop takes its D input, as
+  the flat run's case analysis shows, but the slice's timing view has no
+  ``scan_en`` condition on the arc. That path has no setup check at the
+  functional period now, like the other scan hops.
+
+On the layouts of commit 2fd1432's flow with the RTL of commit 63e1230 the
+clock
+figures passed at both corners (insertion delay 559.5 and 404.3 ps, skew
+47.4 and 42.9 ps, tap spread 6.0 and 4.9 ps), and the slack checks of all
+four configurations passed: slice +140.2 and +44.4 ps, top +136.7 and
++12.2 ps, hold +7.4 ps in the slice and +0.1 ps at the top. The flat run
+met 1.176 ns with 131.0 ps and missed 1.000 ns by 3.6 ps at 10 endpoints,
+all device ingress slots and the device completion's ready:
+
+.. code-block:: none
+
+   setup  WNS      -3.6 ps  TNS       -16.2 ps  failing endpoints 10
+   setup   -3.6  clk  dev_req_data[89] -> u_ingress.g_slot[0].dev_entry[89]$_DFF_P_/D
+   setup   -0.8  clk  dev_cpl_ready -> u_rsp_merge.u_dev_port.u_head_gate.u_icg_copy1/ENA
+
+What limits the device ingress
+------------------------------
+
+The device fabric's input delay is 640 ps, so 360 ps of the 1.000 ns
+period are left for the wire from the top-edge pins to the ingress slots
+in the spine, about 180 um, and for the hold that the same path needs at
+the fast corner with a minimum input delay of 0. The input delay counts
+from the mean clock arrival, so the OCV of the ingress registers' unshared
+clock path counts against both checks: their clock arrived 68 ps before
+the reference at the slow corner and 51 ps after it at the fast corner in
+attempt 1. On the final layouts the path holds a port buffer (67 ps) and
+two delay cells (102 ps) at the slow corner, and its hold slack at the fast
+corner is 0.1 ps, so the window between the two checks is closed: a faster
+path fails hold, a slower one setup. The delay cells and buffers of the kit
+are about twice as slow at the slow corner as at the fast one, so trading
+one for another does not open the window either. Closing it needs the
+ingress registers at the device pins, which the floorplan's plain channels
+do not hold, or a register stage on the device request path, which the
+specification's cycle figures leave no room for.
