@@ -4,19 +4,37 @@ dcoh,bench_host_to_memory_cycles,12
 dcoh,bench_requests_per_cycle,2
 dcoh,bench_slice_lookup_cycles,32
 dcoh,bench_tracker_peak,7
-dcoh,cell_area_um2,4800.98
+dcoh,cell_area_um2,4820.56
 dcoh,core_area_um2,251478
 dcoh,die_area_um2,253764
-dcoh,excepted_endpoints,3030
-dcoh,exceptions,15
-dcoh,hold_slack_ns,0.008228
+dcoh,excepted_endpoints,3044
+dcoh,exceptions,16
+dcoh,hold_slack_ns,0.000102
 dcoh,max_delays_ns,33.528
 dcoh,period_ns,1.176
-dcoh,power_mw,253.728
-dcoh,setup_slack_ns,0.09266
-dcoh,synth_cells,20597
-dcoh,timed_endpoints,42521
-dcoh,wire_length_um,755284
+dcoh,power_mw,7.37828
+dcoh,setup_slack_ns,0.136739
+dcoh,synth_cells,20184
+dcoh,timed_endpoints,42525
+dcoh,wire_length_um,747750
+dcoh_1ghz,bench_back_invalidates_per_cycle,1
+dcoh_1ghz,bench_host_to_memory_cycles,12
+dcoh_1ghz,bench_requests_per_cycle,2
+dcoh_1ghz,bench_slice_lookup_cycles,32
+dcoh_1ghz,bench_tracker_peak,7
+dcoh_1ghz,cell_area_um2,4820.56
+dcoh_1ghz,core_area_um2,251478
+dcoh_1ghz,die_area_um2,253764
+dcoh_1ghz,excepted_endpoints,3044
+dcoh_1ghz,exceptions,16
+dcoh_1ghz,hold_slack_ns,0.000102
+dcoh_1ghz,max_delays_ns,33
+dcoh_1ghz,period_ns,1
+dcoh_1ghz,power_mw,8.48241
+dcoh_1ghz,setup_slack_ns,0.012202
+dcoh_1ghz,synth_cells,20184
+dcoh_1ghz,timed_endpoints,42525
+dcoh_1ghz,wire_length_um,747750
 dcoh_eco,bench_back_invalidates_per_cycle,1
 dcoh_eco,bench_host_to_memory_cycles,12
 dcoh_eco,bench_requests_per_cycle,2
@@ -40,19 +58,37 @@ dcoh_slice,bench_host_to_memory_cycles,12
 dcoh_slice,bench_requests_per_cycle,2
 dcoh_slice,bench_slice_lookup_cycles,32
 dcoh_slice,bench_tracker_peak,7
-dcoh_slice,cell_area_um2,7230.83
+dcoh_slice,cell_area_um2,7482.6
 dcoh_slice,core_area_um2,25290.5
 dcoh_slice,die_area_um2,25814.1
-dcoh_slice,excepted_endpoints,2390
+dcoh_slice,excepted_endpoints,2418
 dcoh_slice,exceptions,10
-dcoh_slice,hold_slack_ns,0.006743
+dcoh_slice,hold_slack_ns,0.007432
 dcoh_slice,max_delays_ns,11.176
 dcoh_slice,period_ns,1.176
-dcoh_slice,power_mw,30.8086
-dcoh_slice,setup_slack_ns,0.075519
-dcoh_slice,synth_cells,32844
-dcoh_slice,timed_endpoints,59779
-dcoh_slice,wire_length_um,346225
+dcoh_slice,power_mw,31.7703
+dcoh_slice,setup_slack_ns,0.140179
+dcoh_slice,synth_cells,34032
+dcoh_slice,timed_endpoints,60737
+dcoh_slice,wire_length_um,351127
+dcoh_slice_1ghz,bench_back_invalidates_per_cycle,1
+dcoh_slice_1ghz,bench_host_to_memory_cycles,12
+dcoh_slice_1ghz,bench_requests_per_cycle,2
+dcoh_slice_1ghz,bench_slice_lookup_cycles,32
+dcoh_slice_1ghz,bench_tracker_peak,7
+dcoh_slice_1ghz,cell_area_um2,7482.6
+dcoh_slice_1ghz,core_area_um2,25290.5
+dcoh_slice_1ghz,die_area_um2,25814.1
+dcoh_slice_1ghz,excepted_endpoints,2418
+dcoh_slice_1ghz,exceptions,10
+dcoh_slice_1ghz,hold_slack_ns,0.007432
+dcoh_slice_1ghz,max_delays_ns,11
+dcoh_slice_1ghz,period_ns,1
+dcoh_slice_1ghz,power_mw,37.1627
+dcoh_slice_1ghz,setup_slack_ns,0.044383
+dcoh_slice_1ghz,synth_cells,34032
+dcoh_slice_1ghz,timed_endpoints,60737
+dcoh_slice_1ghz,wire_length_um,351127
 dcoh_slice_eco,bench_back_invalidates_per_cycle,1
 dcoh_slice_eco,bench_host_to_memory_cycles,12
 dcoh_slice_eco,bench_requests_per_cycle,2
