@@ -117,6 +117,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 
+# the slice alone: flip starts sent in each cycle around a host read of their page, and
+# the eight flip request slots started one at a time
+[[extra_bench]]
+top = "dcoh_wake_tb"
+files = ["tests/bench/dcoh_wake_tb.sv"]
+plusargs = ["+test=start_race", "+test=slots"]
+
 # no input reaches a late wake of a waiting tracker entry
 [[coverage.exclude]]
 module = "dcoh_tracker"
