@@ -150,6 +150,40 @@ follows.
 * When the slice's response queue holds five grants, a BISnp for the line
   of the last one is still sent only after that grant.
 
+Slice bench
+-----------
+
+The bench ``dcoh_wake_tb`` (``tests/bench/dcoh_wake_tb.sv``) drives one
+``dcoh_slice`` at its channels, as slice 5, and stands in for the spine and
+the flip sequencer. It is an extra bench of the slice's sign-off
+configurations, so its runs count for coverage and mutants, but not at a
+release. Every response must be a ``GrantS`` and ``fatal`` must stay low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - checks
+   * - ``+test=start_race``
+     - for each offset from -6 to 14 cycles, a host ``RdShared`` of a
+       device-bias page and a start of a flip of that page to host bias
+       sent that many cycles after it, as a flip that another slice asked
+       for. The page is never started again.
+     - each read is granted within 40 cycles of the later of the two, and
+       no page is asked for twice
+   * - ``+test=slots``
+     - eight host ``RdShared`` of device-bias pages fill the eight flip
+       request slots, and their flips are started and ended one at a time
+       in the order asked
+     - no read is granted before the start of its flip, each is granted
+       within 40 cycles of it, and no page is asked for twice
+
+At offset 1 the start takes S1 in the cycle after the read. The read must
+have followed the queued start, or the start would be compared with the
+slots in S4 before the read writes its slot at S5, and the read would wait
+for a start that has passed (the pipeline model's ``RULE_QUEUED_START``).
+
 Coverage
 --------
 
@@ -175,7 +209,7 @@ The runs together reach every line and branch of the RTL but two.
 Mutants
 -------
 
-Each mutant is named by its number in the draw. Five mutants that earlier
+Each mutant is named by its number in the draw. Six mutants that earlier
 runs missed are caught by the runs named below. Four of them act on one
 queue entry, flip id or flip request slot, so each test first fills the
 entries below that one.
@@ -196,9 +230,15 @@ entries below that one.
      - ``+test=latency``. Eight device reads of the slice wait for flip 5
        and are woken in every cycle, so their replays take S1, and a host
        read of another page takes 16 cycles to memory (limit 12).
-   * - slice 9 (all), flip request slot 1 released every cycle
-     - ``+test=latency``. Four requests that wait on slot 1 replay about
-       every eight cycles, and the 32 lookups take 62 cycles (limit 40).
+   * - slice 10 (all), the page compare of flip request slot 6 with the
+       start in S4 inverted
+     - ``+test=slots`` of the slice bench. The start of slot 0 frees slot 6
+       as well, its read replays and asks again for the flip of its page.
+   * - slice 24 (all), the second stage of the slice's port reset
+       synchronizer stuck at 1
+     - ``+test=slots`` of the slice bench, which checks the response
+       channel from the first edge of ``rst_n``. The ungated ``rsp_valid``
+       shows a response during the reset.
    * - slice 109 (control), the flip request port sending slot 2 again
        and again
      - ``+test=latency``. Slot 3 is not sent while slot 2 waits, so the
@@ -220,12 +260,6 @@ for the slice's draw and for the engine's.
 
    * - mutant
      - why no test catches it
-   * - slice 24 (all), the slice's ring reset taken straight from
-       ``ring_rst_n``
-     - the slice leaves reset two ``ring_clk`` edges early, while the spine's
-       ring stage, which feeds it, is still in reset and sends only zeros.
-       Its status values then reach the ring registers earlier, which the
-       limit of 8 ``ring_clk`` cycles allows.
    * - slice 23 (all), the ring-side acknowledge synchronizer of the
        ``PEAK`` clear crossing not reset
      - the crossing ignores the acknowledge until its link is up again,

@@ -55,6 +55,19 @@ Properties
      - pipeline
      - A slot is freed only by a flip start, so this holds exactly when the
        first start of any slot after a request began to wait wakes it.
+   * - a request waits for its flip only while it is asked for or in flight
+     - pipeline
+     - A request that waits for the start or end of its flip has a slot of
+       its page and direction held, or its flip to device bias in flight. A
+       lost wake then fails at once rather than in the drain search.
+   * - a request follows a start only while the start is on its way
+     - pipeline
+     - A request that follows a queued start is woken when that start is
+       applied.
+   * - a flip start leaves no request of its page and direction held
+     - pipeline
+     - Checked when a start is applied at S5: after it has freed the slots
+       that it matched, no slot may still hold its page and direction.
    * - device access to a host-held line or host-bias page
      - messages
      - Checked when a device request issues its ordered request.
@@ -282,6 +295,18 @@ slot. Under ``RULE_ANY_START`` every flip start wakes such requests, and they
 replay and ask again. The sequencer may start any held slot whose page has no
 flip in flight, because flips of other slices can keep any bias set busy.
 
+By default a start takes effect in the cycle of its command, which covers
+every cycle in which the design's start can reach S5. With ``START_AHEAD`` the
+start passes S1 to S5 as the design's does. Its command queues it, and it
+takes S1 no earlier than the second cycle after, behind ready replays. It is
+compared with the slots in S4, before S5 writes them in that cycle, and the
+match that it carries frees the slots and wakes their waiters at S5. Under
+``RULE_QUEUED_START`` a request whose page has a start queued or in S2 to S5
+follows that start and is woken when it is applied. With ``FOREIGN_STARTS``
+the sequencer may also start a flip of any page and direction that has no flip
+in flight, as a flip that another slice asked for, so a start can meet a
+request that writes a new slot of its page.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -300,6 +325,12 @@ flip in flight, because flips of other slices can keep any bias set busy.
    * - ``pipeline_slots``
      - three lines in three pages, three filter sets of one way, three
        tracker entries, two flip request slots, host RdOwn only
+   * - ``pipeline_rmw_ahead``, ``pipeline_slots_ahead``
+     - as ``pipeline_rmw`` and ``pipeline_slots``, with starts through the
+       pipeline (``START_AHEAD``)
+   * - ``pipeline_foreign_starts``
+     - as ``pipeline_page``, with starts through the pipeline and starts of
+       flips that other slices asked for
 
 All configurations have a two-entry write buffer. All but ``pipeline_slots``
 have two tracker entries and one flip request slot, so there a request to the
@@ -355,6 +386,13 @@ Rules
        start of any slot, then replays and asks again.
      - With the wait for the start of slot 0, the start of slot 1 frees a
        slot while the request still waits (the design review's case Q1).
+   * - ``RULE_QUEUED_START``
+     - S1 makes a request follow a start of its page that is queued or in S2
+       to S5.
+     - A host RdOwn leaves S1 just before another slice's start of a flip of
+       its page to host bias takes S1. The start is compared with the slots
+       in S4 while the RdOwn writes its slot at S5, so the start leaves that
+       slot held and the RdOwn waits for a start that has passed.
 
 Decisions
 ~~~~~~~~~
@@ -372,9 +410,14 @@ Decisions
 * The bias state is read with the lookup in the S1 cycle, from the bias table
   and the transition table together, and carried to S5.
 * A flip request slot is freed when its start is applied, and the start
-  wakes the requests that wait for a slot in the same cycle. A request that
-  finds every slot held at S5 in the cycle of a start is woken by that
-  start. In the design a start takes S5 itself, so the two never meet.
+  wakes the requests that wait for a slot in the same cycle. With starts
+  applied at their command, a request that finds every slot held at S5 in
+  the cycle of a start is woken by that start. In the design, and with
+  ``START_AHEAD``, a start takes S5 itself, so the two never meet.
+* With ``START_AHEAD`` the slots that a start frees are those that matched
+  it in S4. No slot of its page can be written at S5 in that cycle, because
+  the queued-start compare made every later request of its page follow it,
+  so the match needs no bypass from S5.
 * A woken request replays from S1 and looks up again before it asks for a
   slot, so it reads the bias that the start may have changed.
 * The pipeline model merges flip requests by page and direction, as the
@@ -405,6 +448,15 @@ states with no error, which is not a result. The rule is checked with device
 requests and evictions only at one slot, where it cannot be told from the
 wait for slot 0.
 
+With ``START_AHEAD`` a queued start takes S1 whenever no replay is ready, and
+only one start is on its way at a time. The design holds a start until the
+bias operation ahead of it has left the write buffer and lets a lane head that
+was passed over three times go first, which only delays the start further
+behind the requests that follow it. Starts that other slices asked for are
+checked only in the sizes of ``pipeline_page``. In the sizes of
+``pipeline_rmw`` they ran past the limit on four threads and were stopped
+after about 3.7 million states with no error, which is not a result.
+
 The model holds S1 only while the write buffer is full. The slice's later
 rule that a write which has waited behind one lookup takes the next cycle
 only adds a hold, and the model's liveness runs cannot show the starvation
@@ -416,9 +468,10 @@ property.
 Results
 -------
 
-``make model`` at commit 4ac771d took 4 min 36 s on the project machine: 164 s
-for the seven passing configurations, 71 s for the 22 runs with a rule off and
-the rest for the compilation of the 29 verifiers.
+``make model`` at commit 2589483 took 10 min 35 s on the project machine,
+which other jobs shared: 425 s for the ten passing configurations, 115 s for
+the 23 runs with a rule off and the rest for the compilation of the 33
+verifiers.
 
 .. list-table::
    :header-rows: 1
@@ -430,15 +483,15 @@ the rest for the compilation of the 29 verifiers.
      - result
    * - ``messages_bias``
      - 2,594,729
-     - 37
+     - 40
      - pass
    * - ``messages_filter``
      - 932,366
-     - 15
+     - 16
      - pass
    * - ``pipeline_rmw``
      - 770,365
-     - 48
+     - 59
      - pass
    * - ``pipeline_order``
      - 35,786
@@ -446,7 +499,7 @@ the rest for the compilation of the 29 verifiers.
      - pass
    * - ``pipeline_page``
      - 203,448
-     - 10
+     - 12
      - pass
    * - ``pipeline_buffer``
      - 62,442
@@ -454,12 +507,28 @@ the rest for the compilation of the 29 verifiers.
      - pass
    * - ``pipeline_slots``
      - 588,444
-     - 49
+     - 73
+     - pass
+   * - ``pipeline_rmw_ahead``
+     - 816,823
+     - 64
+     - pass
+   * - ``pipeline_slots_ahead``
+     - 856,944
+     - 106
+     - pass
+   * - ``pipeline_foreign_starts``
+     - 819,789
+     - 50
      - pass
 
-Every rule turned off gave the counterexample named in its table within 20 s.
+The first seven reach the same state counts as at commit 4ac771d, before
+starts could pass the pipeline, so the added invariants and switches leave
+their state spaces unchanged.
+
+Every rule turned off gave the counterexample named in its table within 40 s.
 ``pipeline_any_start`` failed the invariant on waiting requests after 3,796
-states. ``RULE_FLIP_CHANNEL`` was also run with the deadlock check off, and
+states, and ``pipeline_queued_start`` left a slot held after 3,164 states. ``RULE_FLIP_CHANNEL`` was also run with the deadlock check off, and
 the liveness check then failed in both models, which shows that it is not
 vacuous. Cover properties confirm that the passing runs reach a full tracker
 during a flip, a device request waiting for modified data, a DirtyEvict
@@ -467,14 +536,17 @@ following a device request, a BISnp queued behind the grant of its line, an
 insertion that back-invalidates its victim, an eviction BISnp owed for a held
 line, two followers on one line, a full write buffer and a request waiting for
 a flip request slot (27,552 states of ``pipeline_rmw`` and 24 of
-``pipeline_slots``).
+``pipeline_slots``) and a request following a start on its way (31,288 states
+of ``pipeline_rmw_ahead`` and 136,584 of ``pipeline_foreign_starts``).
 
 No configuration fails with all rules on.
 
 Testbench cases
 ---------------
 
-Each counterexample gives one directed case. Lines L0 and L1 map to one slice.
+Each counterexample gives one directed case, in the testbench or, for
+``RULE_QUEUED_START``, in the slice bench ``tests/bench/dcoh_wake_tb.sv``. Lines
+L0 and L1 map to one slice.
 Where a case needs a full bias set, enough extra pages of the same set are
 inserted first, because the design's set has two ways. Every case checks the
 properties above throughout, in particular that no ordered device request for
@@ -586,3 +658,11 @@ a line leaves while the host may still hold it.
      - The ninth read replays after the first start of slots 1 to 7, takes
        the freed slot and is granted within 100 cycles, long before slot 0
        starts. It takes one lookup cycle for each start while it waits.
+   * - ``start_race`` (slice bench)
+     - The slice alone, with the bench as flip sequencer. For each offset
+       from -6 to 14 cycles, host RdShared of a device-bias page of the
+       slice and a start of a flip of that page to host bias, sent that many
+       cycles after the read, as a flip that another slice asked for. At
+       offset 1 the start takes S1 right behind the read.
+     - Every read is granted within 40 cycles of the later of the two, after
+       that one start, and no page is asked for twice.

@@ -339,6 +339,18 @@ operations that free the slots. Waiting for one chosen slot instead would
 tie a read of an idle bias set to a flip that may wait for the BIRsps of
 another set.
 
+A start is compared with the slots while it is in S4, and the match is
+registered. At S5 the start frees the matched slots and wakes their waiters
+from that register, so the start decision and the eight page compares never
+lie on a path into the tracker's entries, and every waiter becomes ready in
+the same cycle as if the compare were made at S5. The slots cannot change
+between the compare and S5. No other start can be in S5, because bias
+operations pass S1 to S5 one at a time. No request of the start's page can
+write a slot at S5 in that cycle either, because it would have left S1 one
+cycle before the start entered S1, while the start was already queued, and
+the S1 compare against queued starts makes such a request follow the start
+instead.
+
 A reset of ``rst_n`` clears the tracker, the slots and the flip sequencer
 together. A request that waits for a slot is dropped with every other
 request of the slice, no flip is asked for on its behalf after the
