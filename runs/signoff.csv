@@ -12,7 +12,7 @@ dcoh,exceptions,16
 dcoh,hold_slack_ns,0.000102
 dcoh,max_delays_ns,33.528
 dcoh,period_ns,1.176
-dcoh,power_mw,7.37828
+dcoh,power_mw,261.54
 dcoh,setup_slack_ns,0.136739
 dcoh,synth_cells,20184
 dcoh,timed_endpoints,42525
@@ -30,7 +30,7 @@ dcoh_1ghz,exceptions,16
 dcoh_1ghz,hold_slack_ns,0.000102
 dcoh_1ghz,max_delays_ns,33
 dcoh_1ghz,period_ns,1
-dcoh_1ghz,power_mw,8.48241
+dcoh_1ghz,power_mw,305.784
 dcoh_1ghz,setup_slack_ns,0.012202
 dcoh_1ghz,synth_cells,20184
 dcoh_1ghz,timed_endpoints,42525
