@@ -302,11 +302,18 @@ Physical design, except where a row says that its fix is not made.
        G1 shows its cost. The wake now comes from the start's slot match,
        compared at S4 and registered, in the start's own cycle, so S5's
        decision and the eight page compares no longer reach the tracker's
-       state. This form was simulated before it was committed, so no
-       commit is named here, and its timing was not measured in this
-       review.
+       state. It landed as commit 63e1230, without the term for the slot
+       that S5 writes in the compare's cycle, since S1 makes every request
+       of a page with a queued start follow it (pipeline model,
+       ``RULE_QUEUED_START``). On release 2.0's layouts the slot match
+       reaches the tracker's state from a register, and the slice's worst
+       setup paths at 1.000 ns are S1's allocation decisions (+44.4 ps,
+       run record Speed grade).
      - sign-off ``slack`` of ``signoff/dcoh_slice_eco.toml`` and
-       ``make wake-path`` (run record Release 1.2)
+       ``make wake-path`` (run record Release 1.2); for release 2.0 the
+       sign-off ``slack`` of ``signoff/dcoh_slice_1ghz.toml``, the
+       pipeline model's ``pipeline_slots_ahead`` row and the slice bench
+       ``tests/bench/dcoh_wake_tb.sv``
    * - E2
      - A start wakes every request that waits for any slot, and only one
        of them can take the freed slot. With 24 tracker entries and eight

@@ -10,8 +10,9 @@ layout in Physical design. Inside, the slice ``dcoh_slice`` is hardened
 once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
-The sign-off state of release 1.2 is given in the README and in section
-Status.
+The engine is sold at two speed grades from the same views: 850 MHz and
+1 GHz. The sign-off state of release 2.0 is given in the README and in
+section Status.
 
 Hand-off views
 --------------
@@ -323,12 +324,12 @@ specification, section Resets. After ``rst_n`` the request ports stay not
 ready until every slice has cleared its SRAMs, and ``STATUS.ready`` shows
 when that is done. The host link must be reset together with ``rst_n``,
 because a reset of ``clk`` alone clears the snoop filter and forgets the
-BISnps that were owed. The data ports are idle from the second edge of
-``clk`` after ``rst_n`` falls. A transfer at the first edge is lost in the
-reset, so the device fabric, too, must be reset with the engine or hold its
-requests in the cycle in which ``rst_n`` falls. The reset's path to the
-readies and valids takes at most 927.7 ps at the slow corner
-(``mem1_req_valid``, ``make flat-timing`` at commit afa8390).
+BISnps that were owed. The data ports are idle from the third edge of
+``clk`` after ``rst_n`` falls. A transfer at the first two edges is lost in
+the reset, so the device fabric, too, must be reset with the engine or hold
+its requests for two cycles after ``rst_n`` falls. The reset's path to the
+readies and valids takes at most 855.7 ps at the slow corner
+(``mem0_req_valid``, ``make flat-timing`` on release 2.0's layouts).
 
 Port budgets
 ------------
@@ -523,19 +524,24 @@ wait for ``STATUS.idle``. A double error sets ``STATUS.fatal``, and only
 Status
 ------
 
-Release 1.2 changes the slice's function by an ECO on release 1.1's routed
-slice (design review Q1, Physical design, section Functional ECO). The
-slice's LEF keeps release 1.1's size, pins and pin shapes, and its clock
-tree is unchanged, so the clock latencies of its Liberty views are those of
-release 1.1 (150.1 to 209.3 ps at the slow corner). Its Liberty, netlist,
-GDS and parasitics are new. The engine's layout is release 1.1's, with the
-patched slice merged into its GDS, and its own views are written again
-against the slice's new views. The RTL of release 1.2 is ``rtl/`` of
-commit 5afd593 with that commit's ``eco/rtl.patch`` applied, which is
-``rtl/`` of every later commit.
+Release 2.0 lays both levels out again from the RTL of commit 63e1230, with
+the main clock at 1.000 ns, in release 1.2's slice outline and engine die.
+The engine's LEF equals release 1.2's (size, pins in order, directions and
+shapes, ``make engine-lef-check``), so either grade takes the place of
+release 1.2 with no change at the chip's level. The slice's pins may have
+moved inside the engine, and every other view is new. The views are the
+same for both grades. Each grade's SDC files are the mode files of its
+sign-off configurations (``constraints/dcoh_func.sdc`` at 1.176 ns,
+``constraints/dcoh_1ghz_func.sdc`` at 1.000 ns, ``constraints/dcoh_shift.sdc``
+for both), and the Liberty views were written from the 1.000 ns constraints.
 
-Release 1.2 is commit 5afd593. The sign-off command passes both of its
-levels in its release runs, and every one of the project's own checks
-passes on the patched layouts (run record Release 1.2). Release 1.1
-(commit afa8390) and release 1.0 (commit e32684a) stay buildable from their
-commits, with their records in ``runs/``.
+At 850 MHz the engine is signed off. At 1 GHz each level's own sign-off
+passes, but the flat run across both levels misses 1.000 ns by 3.6 ps on
+the device ingress from ``dev_req_data`` and on ``dev_cpl_ready``, so the
+1 GHz grade is not signed off (run record Release 2.0). A chip that uses the
+1 GHz grade must keep the device fabric's input delay about 4 ps under the
+specification's 640 ps until that is closed.
+
+Releases 1.2 (commit 5afd593), 1.1 (commit afa8390) and 1.0 (commit
+e32684a) stay buildable from their commits, with their records in
+``runs/``.

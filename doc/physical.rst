@@ -1093,7 +1093,7 @@ count differs slightly, since it times each path end once.
    * - tracker state, wait targets, tails, count, pointer (``u_tracker``)
      - 132
      - -156.1
-     - wake from the registered release vector (below); repair at 1.000 ns
+     - slot match registered at S4 (below); repair at 1.000 ns
        for the rest
    * - write buffer rows and tags (``u_write_buffer``), from S5
      - 224
@@ -1167,18 +1167,36 @@ count differs slightly, since it times each path end once.
 
 Each of these paths was built for 1.176 ns: synthesis mapped it for that
 period and repair stopped once it met it. Built again at 1.000 ns, the same
-RTL met every path at both levels (run record Speed grade): synthesis maps
-for the shorter period, and repair sizes and moves cells and takes SLVT
-cells where a path needs them, within the 35% bound. The one path group
-whose cause is in the logic's structure is the tracker's wake (design
-review E1). Its worst path starts at S4's valid bit, runs through S5's
-decision of a flip start, the page compare of each flip request slot, the
-OR of the eight releases and each entry's wake, and ends at the state of
-every waiting entry. That path stayed the slice's worst after the reflow,
-and it is redesigned: a request that waits for a slot wakes from the
-registered release vector, one cycle after the start, so that the wake
-decodes registers and no longer follows S5's decision (Design
-specification, flip request slots).
+RTL met every path of each level alone (run record Speed grade): synthesis
+maps for the shorter period, and repair sizes and moves cells and takes
+SLVT cells where a path needs them, within the 35% bound. One path group
+had its cause in the logic's structure, the tracker's wake (design review
+E1). Its worst path started at S4's valid bit, ran through S5's decision
+of a flip start, the page compare of each flip request slot, the OR of the
+eight releases and each entry's wake, and ended at the state of every
+waiting entry. It is redesigned: the start is compared with the slots while
+it is in S4, and the match is registered, so that at S5 the start frees its
+slots and wakes their waiters from a register in the same cycle as before
+(Design specification, flip request slots). A wake one cycle after the
+start was tried first and dropped, since it slowed a chain of starts
+(design review G1).
+
+Results
+~~~~~~~
+
+On release 2.0's layouts the slice's worst setup path at 1.000 ns is S1's
+allocation decision into the tracker's state (+44.4 ps), and the top
+level's is the device ingress (+12.2 ps alone). The flat run meets
+1.176 ns with 131.0 ps and misses 1.000 ns by 3.6 ps at 10 endpoints, the
+device ingress slots from ``dev_req_data`` and ``dev_cpl_ready``. These
+inputs have 360 ps of the period after the device fabric's 640 ps, for
+about 180 um of wire from the top-edge pins to the ingress registers in
+the spine and for the hold that the same path needs at the fast corner with
+a minimum input delay of 0. Their clock's OCV counts against both checks,
+and the hold slack at the fast corner is 0.1 ps, so the window between the
+two is closed (run record Speed grade). Release 2.0 is therefore signed
+off at 850 MHz only. The clock figures, the hold across every slice edge
+and ring segment, and the drop at 1 GHz power hold at both grades.
 
 Functional ECO
 --------------
