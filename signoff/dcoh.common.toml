@@ -62,6 +62,15 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "resets bypass their synchronizers under scan_mode and are driven by the tester"
 
+# The scan inputs have no setup check into u_slice0 in the functional mode, so the check
+# of crossings takes them as unclocked there.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice0.scan_in"]
+modes = ["func"]
+reason = "scan data reaches the slices' first scan flops only while scan_en is 1, in the shift mode, where the path is timed; in the functional mode scan_en is 0 and those flops take their D inputs"
+
 # the chains leave the spine through lockup latches
 [[allow]]
 what = "latch"
