@@ -406,9 +406,49 @@ project's checks judge the views and the test of the finding.
 Results on the routed levels
 ----------------------------
 
+Release 2.0's own checks ran on the layouts that make built from a clean
+clone (run record Release 2.0, with release 1.2's figures beside them).
+Every check passed but ``make flat-timing-1ghz``, which misses 1.000 ns by
+3.6 ps at the device ingress (``tb/pending``).
+
+.. list-table:: Own checks on release 2.0's routed levels
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - pass at both corners in both modes at 1.176 ns, worst setup
+       +131.0 ps, hold +7.4 ps, slice edges +19.7 ps and ring segments
+       +72.4 ps at the fast corner, and the reset's path to the data ports
+       at most 855.7 ps
+   * - ``make flat-timing-1ghz``
+     - fails at the slow corner: -3.6 ps at 10 endpoints; passes at the
+       fast corner
+   * - ``make clock-figures``
+     - pass, insertion delay 559.5 ps, skew 47.4 ps and tap spread 6.0 ps
+       at the slow corner, 404.3, 42.9 and 4.9 ps at the fast one
+   * - ``make slice-utilization``
+     - pass, 54.96%
+   * - ``make channel-widths``
+     - pass, 11.880 um
+   * - ``make hold-buffer-share``
+     - pass, slice 2.86%, top 2.46%
+   * - ``make slvt-share``
+     - pass, engine 4.6%
+   * - ``make count-cells``
+     - pass, 368,920 cells and 40 macros
+   * - ``make scan-shift-top`` on the routed netlists
+     - pass, nine chains, 200 of 200 bits on each
+   * - ``make ir-drop-sum``, ``make ir-drop-sum-1ghz``
+     - pass, at 850 MHz power VDD 0.816% and VSS 0.946%, at 1 GHz power VDD 0.952% and VSS 1.102%
+   * - ``make engine-lef-check``
+     - pass, 698 pins and 824 pin shapes equal to release 1.2's
+   * - ``make check-views`` (``make handoff``)
+     - pass, 26 checks, and the bad case fails as expected
+
 The release run of commit 5afd593 ran every check again on release 1.2's
-patched layouts, and each passed (run record Release 1.2, with release
-1.1's figures beside them). Release 1.1's own results follow.
+patched layouts, and each passed (run record Release 1.2). Release 1.1's
+own results follow.
 
 .. list-table:: Own checks on the routed levels of commit afa8390 (run record Release 1.1)
    :header-rows: 1

@@ -280,7 +280,43 @@ decided something are beside this file.
      - sign-off ``drc`` passed
      - slice cells 7,386.6 um2
      - Speed grade
+   * - attempt 2, the wake redesigned, ``make signoff SIGNOFF_ARGS=--record``
+     - both
+     - GDS, SIGNOFF PASS in all four, flat at 1.000 ns and clock figures
+       failed
+     - 0 (slice +51.3, top +1.5 at 1.000 ns; flat -4.2)
+     - flat -4.5
+     - slice +6.4, top +4.0
+     - not read
+     - sign-off ``drc`` passed
+     - slice cells 7,413.8 um2
+     - Speed grade
+   * - attempt 3, clock pads, repair margin, gate clusters, scan-input
+       exception (commit 2fd1432 with the RTL of 63e1230)
+     - both
+     - GDS, sign-off ``slack`` of all four, own timing and clock checks
+     - 0 at each level (slice +44.4, top +12.2 at 1.000 ns); flat -3.6
+     - flat -16.2
+     - slice +7.4, top +0.1
+     - not read
+     - not run
+     - slice cells 7,482.6 um2
+     - Speed grade
+   * - release 2.0, layouts from a clean clone, release runs of the four
+       configurations and the own checks
+     - both
+     - GDS, @RELSTATE@
+     - as attempt 3, the layouts being equal
+     - flat -16.2 at 1.000 ns
+     - slice +7.4, top +0.1
+     - not read
+     - sign-off ``drc`` passed
+     - 54.96% of 25,290.5 um2
+     - Release 2.0
 
+The CI of commit ab9cdcd (the wake redesign, its bench and the release's
+flow) ran from a clean clone with an empty ``build/`` and an empty
+``HOME`` in 10.3 minutes: 31 steps passed and none failed.
 The CI of commit ba87455 (the 1 GHz configurations and their early
 checks) ran from a clean clone with an empty ``build/`` and an empty
 ``HOME`` in 15.8 minutes while sign-off runs shared the machine: 31 steps

@@ -5,96 +5,105 @@ front of 128 GiB of host-managed device memory. A snoop filter records every
 line that the host may cache, a bias table lists the pages in host bias, a
 conflict tracker keeps requests to the same line in arrival order, and the
 engine back-invalidates host copies before a device access or a filter
-eviction could break them. It is built for the ASAP7 kit at 850 MHz as a top
-level `dcoh` (spine logic) around eight hardened snoop-filter slices
-`dcoh_slice`, each with four 256x128 and one 256x64 SRAM.
+eviction could break them. It is built for the ASAP7 kit as a top level
+`dcoh` (spine logic) around eight hardened snoop-filter slices `dcoh_slice`,
+each with four 256x128 and one 256x64 SRAM, and is sold at two speed
+grades, 850 MHz and 1 GHz, from the same layouts.
 
 ![The routed engine: cells coloured by unit, SRAMs and clock trees](runs/engine_units.png)
 
-The routed engine of commit afa8390, drawn by `make readme-picture`.
-Cells are coloured by the unit in their instance name, and the lookup
-pipeline includes S1 and the write buffer. Synthesis names most gates
-without their hierarchy, so each of these takes the unit of most of its
-neighbours. The grey blocks are the 40 SRAMs. Thin white lines are the
-clock nets of both levels down to the last buffers and clock gates, and the
-thick line is the trunk from the clock pin at the lower-left corner with
-the H-tree to the slice taps. The power grid, fillers and tap cells are not
-drawn. Release 1.2 changes only the slice's cells that
-`runs/slice_eco.png` shows (`make eco-picture`).
+The routed engine of release 2.0, drawn by `make readme-picture`. Cells
+are coloured by the unit in their instance name, and the lookup pipeline
+includes S1 and the write buffer. Synthesis names most gates without their
+hierarchy, so each of these takes the unit of most of its neighbours. The
+grey blocks are the 40 SRAMs. Thin white lines are the clock nets of both
+levels down to the last buffers and clock gates, and the thick line is the
+trunk from the clock pin at the lower-left corner with the H-tree to the
+slice taps. The power grid, fillers and tap cells are not drawn.
 
-**Release 1.2 is commit 5afd593.** It fixes the design review's finding Q1
-by a functional ECO on release 1.1's routed slice: a read of an idle bias
-set that finds all eight flip requests of its slice held now waits for the
-next start of any of them, not for the start of slot 0 (Physical design,
-section Functional ECO). At that commit `rtl/` and `tb/` hold release 1.1's
-RTL and testbench, and release 1.2's change is `eco/rtl.patch` with its
-test in `eco/tb.patch`, which `make` applies to a copy in `build/eco/src`.
-The sign-off command gives SIGNOFF PASS at both levels, `dcoh_slice_eco` and
-`dcoh_eco`, in its release runs on the layouts that `make signoff` built
-from a clean checkout, and every one of the project's own checks passes
-(`runs/release_1_2.rst`). Release 1.2 builds from its commit
-(`git checkout 5afd593`, then `make signoff`). Since then both patches are
-part of `rtl/` and `tb/`, and `eco/` holds no patch. Release 1.1 (commit
-afa8390, record `runs/release_1_1.rst`) and release 1.0 (commit e32684a,
-record `runs/release_1_0.rst`) stay buildable from their commits.
+**Release 2.0 is commit 457865f.** Both levels are built once with the main
+clock at 1.000 ns, in release 1.2's slice outline and engine die and with
+its engine ports, and are signed off by four configurations: `dcoh_slice`
+and `dcoh` at 850 MHz, `dcoh_slice_1ghz` and `dcoh_1ghz` at 1 GHz
+(Physical design, section Speed grade). The tracker's wake for a request
+that waits for a flip request slot now comes from a register (design
+review E1). All four configurations give SIGNOFF PASS in their release runs
+on the layouts built from a clean clone, and every own check passes at
+850 MHz. **The 1 GHz grade is not signed off:** the flat run across both
+levels misses 1.000 ns by 3.6 ps at 10 device ingress endpoints, after
+three attempts (`runs/speed_grade.rst`, `tb/pending`). The record is
+`runs/release_2_0.rst`.
+
+Release 1.2 is commit 5afd593 (record `runs/release_1_2.rst`). At that
+commit `rtl/` and `tb/` hold release 1.1's RTL and testbench, and release
+1.2's change is `eco/rtl.patch` with its test in `eco/tb.patch`, which
+`make` applies to a copy in `build/eco/src`. Release 1.2 builds from its
+commit (`git checkout 5afd593`, then `make signoff`). Since then both
+patches are part of `rtl/` and `tb/`, and `eco/` holds no patch. Release
+1.1 (commit afa8390, record `runs/release_1_1.rst`) and release 1.0 (commit
+e32684a, record `runs/release_1_0.rst`) also build from their commits.
 
 RTL freeze: the RTL of commit eb125cb was frozen with the slice outline of
 160.92 x 160.416 um (25,814 um2) and the engine's die of 695.68 x 364.77 um
-(253,763 um2). Two later RTL changes each had a failing report or test as
-their reason: the reset synchronizers' scan bypass behind a wrapper (the
-reset crossing check) and six-entry output queues in the slice (the lookup
-rate of one slice). Every release contains both.
+(253,763 um2), which every later release keeps.
 
 ## Targets and results
 
-Figures come from the release run of commit 5afd593 (`make signoff` from a
-clean clone, then the release runs of the sign-off command on the same
-layouts), recorded in `runs/release_1_2.rst` beside release 1.1's. SRAM
-timing and power rest on a typical-only model and the specification's power
-estimates, so every figure that involves the SRAMs is an estimate.
+Figures come from the release runs of the four configurations and the own
+checks on the layouts that make built from a clean clone of commit 457865f
+(`runs/release_2_0.rst`, with release 1.2's figures beside them). SRAM
+timing and power rest on a typical-only model and the specification's
+power estimates, so every figure that involves the SRAMs is an estimate.
+The figures that do not depend on the period are given once.
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| main clock, setup, flat across both levels | 1.176 ns, slow corner | +19.9 ps worst slack (func, the slice's new wake path), no failing endpoint | `make flat-timing`, 5afd593 |
-| hold, flat across both levels | met, also at the fast corner | +6.7 ps worst; slice edges +23.3 ps and more; ring segments +89.2 ps and more | same |
-| setup and hold, each level alone | met at every corner and mode | slice +26.5 / +6.7 ps, top +92.7 / +8.2 ps | sign-off `slack`, 5afd593 |
-| throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload`, 5afd593 |
+| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +131.0 ps worst slack, no failing endpoint | `make flat-timing` |
+| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | **-3.6 ps at 10 endpoints** (device ingress from `dev_req_data`, `dev_cpl_ready`): not met | `make flat-timing-1ghz` |
+| hold, flat across both levels | met, also at the fast corner | +7.4 ps worst at both grades; slice edges +19.7 ps and more; ring segments +72.4 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
+| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +140.2 / +7.4 ps, top +136.7 / +0.1 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
+| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +44.4 / +7.4 ps, top +12.2 / +0.1 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
+| throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload` |
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
-| read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles (241 on release 1.1's RTL, `runs/q1_test.rst`) | sign-off bench, `+test=latency`, 5afd593 |
+| read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles | same, `+test=latency` |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
-| slice utilization | 54% | 54.25% of 25,290.5 um2 | `make slice-utilization`, 5afd593 |
-| channels between slices | at most 12 um | 11.88 um | `make channel-widths`, 5afd593 |
-| insertion delay from the corner pin | at most 600 ps | 570.2 ps slow, 416.3 ps fast | `make clock-figures`, 5afd593 |
-| skew | at most 100 ps | 59.0 ps slow, 60.8 ps fast | same |
-| arrival spread across slice taps | at most 25 ps at both corners | 5.9 ps slow, 4.9 ps fast | same |
-| hold buffers | at most 10% of cell area per level | slice 3.04%, top 1.97% | `make hold-buffer-share`, 5afd593 |
-| SLVT share | at most 35% of cells | 4.2% of the engine | `make slvt-share`, 5afd593 |
-| cells, macros | about 224,000, 40 | 362,836 after routing, 40 macros (release 1.1: 283,378 after synthesis, `runs/cell_count.rst`) | `make count-cells`, 5afd593 |
-| static IR drop | 3% per rail, shared 2.4% top and 0.6% slice | slice 0.344% (VDD) and 0.359% (VSS), top 0.353% and 0.522%, sum 0.697% and 0.880% | sign-off `ir`, `make ir-drop-sum`, 5afd593 |
-| the ECO's size (its own targets) | at most 1,030 cells added, 162 removed, 2,708 nets rerouted; no start cell moved or resized | 1,006 added, 155 removed, 2,306 nets, none moved or resized; top level unchanged | sign-off `frozen` and `goals`, 5afd593 |
+| slice utilization | 54% | 54.96% of 25,290.5 um2 | `make slice-utilization` |
+| channels between slices | at most 12 um | 11.88 um | `make channel-widths` |
+| insertion delay from the corner pin | at most 600 ps | 559.5 ps slow, 404.3 ps fast | `make clock-figures` |
+| skew | at most 100 ps | 47.4 ps slow, 42.9 ps fast | same |
+| arrival spread across slice taps | at most 25 ps at both corners | 6.0 ps slow, 4.9 ps fast | same |
+| hold buffers | at most 10% of cell area per level | slice 2.86%, top 2.46% | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | 4.6% of the engine | `make slvt-share` |
+| cells, macros | about 224,000, 40 | 368,920 after routing, 40 macros; synthesized slice 34,032, spine 20,184 | `make count-cells`, sign-off `size` |
+| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.816%, VSS 0.946% (slice 0.371% and 0.356%, top 0.446% and 0.590%) | sign-off `ir`, `make ir-drop-sum` |
+| static IR drop at 1 GHz power | the same | VDD 0.952%, VSS 1.102% (slice 0.435% and 0.419%, top 0.517% and 0.684%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
+| power (estimate) | | engine 261.54 mW at 850 MHz, 305.78 mW at 1 GHz; slice 31.77 and 37.16 mW | sign-off `power` |
 
 ## Status
 
-Signed off by the sign-off command in its release runs: both levels of
-release 1.2, with every check of theirs (function, equivalence with the
-patched synthesis and the patched RTL, the frozen start, crossings, timing
-at every corner and mode, electrical, clocks, routing, power grid and
-static drop, DRC on the deck's windows, LVS of the wiring, levels, goals
-and record). The flat run across both levels meets setup and hold at both
-corners in both modes.
+Signed off at 850 MHz by the sign-off command in its release runs of
+`dcoh_slice` and `dcoh` (function, equivalence, crossings, timing at every
+corner and mode, electrical, clocks, routing, power grid and static drop,
+DRC on the deck's windows, LVS of the wiring, levels, goals and record) and
+by every own check. The 1 GHz configurations `dcoh_slice_1ghz` and
+`dcoh_1ghz` also give SIGNOFF PASS in their release runs, and every own
+check passes at 1 GHz but the flat run, which misses by 3.6 ps at the
+device ingress (`tb/pending`). The device fabric's 640 ps input delay
+leaves 360 ps at 1.000 ns for the wire from the top-edge pins and for the
+hold that the same path needs at the fast corner, where it has 0.1 ps; run
+record Speed grade gives the three attempts and what would close it.
 
-Open: the design review's findings E1 and E2 of the ECO's review
-(`doc/design_review.rst`). E1: the slice's setup slack fell from 75.5 to
-26.5 ps with the new wake path, which meets timing but keeps less margin.
-E2: each flip start wakes every request that waits for any slot, up to 17
-lookups for one start, and with many waiting reads the mean grant grew
-(604 against 493 cycles in one case); no test covers it. Mutants that no
-test catches are listed with their reasons in `doc/bench.rst`, and both
-draws meet their bars. ASAP7 has no LVS deck with devices; the sign-off
-command traces metal and vias to the cell pins only. Figures that involve
-the SRAMs rest on their typical-only model and are estimates.
+Also open: design review E2 (each flip start wakes every request that
+waits for any slot; no test covers it) and G4 (some spine paths at the
+slice edge take more than 40% of the period, so a slice change that used
+its full budget there must be judged by the flat run), in
+`doc/design_review.rst`. Mutants that no test catches are listed with their
+reasons in `doc/bench.rst`, and both draws meet their bars. ASAP7 has no
+LVS deck with devices; the sign-off command traces metal and vias to the
+cell pins only. Figures that involve the SRAMs rest on their typical-only
+model and are estimates.
 
 ## Building and testing
 
@@ -103,25 +112,27 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the sign-off command's lock, design and
-bench, mutant and coverage checks at both levels, synthesis and placement
-of the slice and the
-top through global placement, the placed-design and floorplan checks, the
-equivalence of the placed slice netlist with the RTL, the early sign-off
-check of each level's constraints, the four-state check after reset, the
-scan shift through every slice chain, and the cell count. Each check that
-the project writes has a bad input on which it is seen to fail. The two
-function runs and the flow run side by side in three lanes within 15 cores
-(`scripts/run_lanes.sh`), and each lane's log is printed when all have ended.
+bench, mutant and coverage checks at both levels, synthesis and placement of
+the slice and the top through global placement at 1.000 ns, the
+placed-design and floorplan checks, the equivalence of the placed slice
+netlist with the RTL, the early sign-off check of each level's constraints
+at both grades, the four-state check after reset, the scan shift through
+every slice chain, and the cell count. Each check that the project writes
+has a bad input on which it is seen to fail. The two function runs and the
+flow run side by side in three lanes within 15 cores
+(`scripts/run_lanes.sh`), and each lane's log is printed when all have
+ended.
 
-Other targets: `make signoff` (every level to GDS, the sign-off command on
-both levels and the own checks on the routed layouts, outside CI;
-`SIGNOFF_ARGS=--release` gives the release run), `make eco` (the stages of a
-functional ECO whose patches stand in `eco/`, `eco.mk`), `make eco-picture`,
-`make wake-path`, `make cell-classes`, `make route-slice`,
+Other targets: `make signoff` (every level to GDS, the four sign-off
+configurations in two lanes and the own checks on the routed layouts,
+outside CI; `SIGNOFF_ARGS=--release` gives the release run), `make eco` (the
+stages of a functional ECO whose patches stand in `eco/`, `eco.mk`), `make
+eco-picture`, `make wake-path`, `make cell-classes`, `make route-slice`,
 `make views-slice`, `make final-top`, `make handoff` (the views for chip
-integration, checked against the routed layouts), `make flat-timing`,
-`make clock-figures`, `make pictures`, `make readme-picture`, and
-`make model` (the protocol models, outside CI).
+integration, checked against the routed layouts and the engine's LEF against
+release 1.2's), `make flat-timing`, `make flat-timing-1ghz`, `make
+slack-groups`, `make clock-figures`, `make pictures`, `make readme-picture`,
+and `make model` (the protocol models, outside CI).
 
 The project needs the machine's tools: OpenROAD-flow-scripts with the ASAP7
 platform (`$FLOW_HOME`), OpenROAD, Verilator, Python 3, and the team's
