@@ -305,7 +305,8 @@ decided something are beside this file.
    * - release 2.0, layouts from a clean clone, release runs of the four
        configurations and the own checks
      - both
-     - GDS, @RELSTATE@
+     - GDS, SIGNOFF PASS in all four release runs, every own check but
+       flat timing at 1.000 ns
      - as attempt 3, the layouts being equal
      - flat -16.2 at 1.000 ns
      - slice +7.4, top +0.1

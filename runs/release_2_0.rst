@@ -5,8 +5,11 @@ Release 2.0 is the engine at two speed grades, 850 MHz and 1 GHz, from one
 pair of layouts built with ``clk`` at 1.000 ns (Physical design, section
 Speed grade). The engine keeps release 1.2's outline and ports, so the
 chip takes either grade with no change at its level. The layouts were
-built, and the four configurations and the own checks run, from a clean
-clone of commit ca7c870.
+built from a clean clone of commit ca7c870, whose RTL is that of commit
+63e1230, and the release commit is 457865f. All four configurations give
+SIGNOFF PASS in their release runs on these layouts, and every own check
+passes at 850 MHz. The 1 GHz grade is not signed off: the flat run misses
+1.000 ns by 3.6 ps at the device ingress.
 
 What changed
 ------------
@@ -56,7 +59,11 @@ each before the runs that needed it.
               fail unlisted/func: 8 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to u_slice0.scan_in[7] (clk).
 
    The crossing is listed for the functional mode (457865f), and both ran
-   again: @TOPV@
+   again: SIGNOFF PASS, 29 checks each, the record
+   included (43.7 minutes)::
+
+      SIGNOFF PASS dcoh: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+      SIGNOFF PASS dcoh_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 5. The own checks of ``make signoff`` ran on the same layouts: 12 passed,
    and ``make flat-timing-1ghz`` failed with -3.6 ps at 10 endpoints::
 
@@ -159,6 +166,13 @@ Not met, and not checked
   any slot) is not made, and no test covers it. G4 is made in part: some
   spine paths at the slice edge use more than 40% of the period, and the
   budgets were not set from them.
+- The sixth design review worked its cases through the S4 form with a term
+  for the slot that S5 writes in the compare's cycle. The form that landed
+  leaves that term out on the strength of S1's rule that every request of
+  a page with a queued start follows it. The pipeline model
+  (``pipeline_slots_ahead``, with ``pipeline_queued_start`` as the
+  counterexample when the rule is off) and the slice bench check it, and
+  no review worked cases through that form.
 - The slice bench ``tests/bench/dcoh_wake_tb.sv`` is an extra bench, which
   the sign-off command does not count in a release run. The slice's
   mutant figure there is that of the locked testbench alone.
