@@ -315,6 +315,9 @@ decided something are beside this file.
      - 54.96% of 25,290.5 um2
      - Release 2.0
 
+The CI of commit 05beb24 (release 2.0's record) ran from a clean clone
+with an empty ``build/`` and an empty ``HOME`` in 9.8 minutes: 31 steps
+passed and none failed.
 The CI of commit ab9cdcd (the wake redesign, its bench and the release's
 flow) ran from a clean clone with an empty ``build/`` and an empty
 ``HOME`` in 10.3 minutes: 31 steps passed and none failed.
