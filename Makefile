@@ -2,7 +2,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails
+.PHONY: ci cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails edge-budgets-bad-fails
 
 # Checks run on every landing, in three lanes side by side within 15 cores: the function
 # runs of both levels, and the flow through global placement with the checks on its results.
@@ -10,7 +10,7 @@ CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early
 	place-top check-floorplan-top early-top early-top-1ghz xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
 	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
 	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
-	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails
+	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails edge-budgets-bad-fails
 
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp
@@ -25,7 +25,7 @@ ci:
 SIGNOFF_BUILD = route-slice views-slice final-top views-top
 SIGNOFF_LANES = "JOBS=7 run-signoff-dcoh_slice run-signoff-dcoh" "JOBS=7 run-signoff-dcoh_slice_1ghz run-signoff-dcoh_1ghz"
 SIGNOFF_CHECKS = flat-timing flat-timing-1ghz clock-figures scan-shift-top slice-utilization channel-widths hold-buffer-share \
-	slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check
+	slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check edge-budgets
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_BUILD)
@@ -74,6 +74,16 @@ early-top-1ghz: synth-top
 	$(SIGNOFF) run signoff/dcoh_1ghz.toml -j $(JOBS) --early build/flow/top/synth/dcoh.v --out build/signoff/early-top-1ghz
 
 # the own checks must fail on their bad inputs
+# The slice budget check on a made-up case: a bus whose spine part exceeds its budget, a
+# pin that the slice's run leaves untimed, and a negative flat slack must each fail.
+edge-budgets-bad-fails:
+	mkdir -p build/checks
+	! python3 scripts/edge_budgets.py tests/cases/edge_budgets/budgets.sdc tests/cases/edge_budgets/slice.txt \
+	  tests/cases/edge_budgets/flat.txt > build/checks/edge_budgets_bad.txt
+	awk '/^FAIL u_/ { print; next } /FAIL/ && !/^FAIL/ { print $$1, "FAIL" }' build/checks/edge_budgets_bad.txt \
+	  | diff - tests/cases/edge_budgets/expected.txt
+	@echo "the slice budget check fails on the bad case as expected"
+
 xcheck-bad-fails:
 	! $(MAKE) --no-print-directory xcheck-bad
 

@@ -102,7 +102,8 @@ route-slice: $(SLICE)/final/dcoh_slice.def
 # (SLICE_VIEW_STAGE=3_3_place_gp), a full build from the routed slice's.
 SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_SOURCE := $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE)/final/dcoh_slice.def,$(SLICE)/def/$(SLICE_VIEW_STAGE).def)
-SLICE_VIEWS := $(SLICE)/views/dcoh_slice.lef $(addprefix $(SLICE)/views/dcoh_slice_,slow.lib fast.lib typical.lib)
+SLICE_VIEWS := $(SLICE)/views/dcoh_slice.lef $(addprefix $(SLICE)/views/dcoh_slice_,slow.lib fast.lib typical.lib) \
+	$(addprefix $(SLICE)/views/dcoh_slice_clock_,slow.txt fast.txt)
 
 $(SLICE)/views.sum: $(SLICE_VIEW_SOURCE) constraints/dcoh_slice_views.sdc constraints/dcoh_slice.sdc flow/slice/views.tcl flow/least_period.tcl \
 	signoff/dcoh_slice.sources.toml FORCE

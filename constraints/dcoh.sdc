@@ -38,23 +38,29 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# The layout flow repairs the engine's data ports with a margin on both checks, which it
+# sets here once the tree is built. Sign-off reads the budgets without it.
+if {![info exists port_margin]} { set port_margin {setup 0 hold 0} }
+set late [dict get $port_margin setup]
+set early [expr {-[dict get $port_margin hold]}]
+
 # host link, left edge
-set_input_delay {*}$core -max 470 [get_ports {host_req_valid host_req_data* host_rsp_ready host_bisnp_ready host_birsp_valid host_birsp_data*}]
-set_input_delay {*}$core -min 0 [get_ports {host_req_valid host_req_data* host_rsp_ready host_bisnp_ready host_birsp_valid host_birsp_data*}]
-set_output_delay {*}$core -max 470 [get_ports {host_req_ready host_rsp_valid host_rsp_data* host_bisnp_valid host_bisnp_data* host_birsp_ready}]
-set_output_delay {*}$core -min 0 [get_ports {host_req_ready host_rsp_valid host_rsp_data* host_bisnp_valid host_bisnp_data* host_birsp_ready}]
+set_input_delay {*}$core -max [expr {470 + $late}] [get_ports {host_req_valid host_req_data* host_rsp_ready host_bisnp_ready host_birsp_valid host_birsp_data*}]
+set_input_delay {*}$core -min $early [get_ports {host_req_valid host_req_data* host_rsp_ready host_bisnp_ready host_birsp_valid host_birsp_data*}]
+set_output_delay {*}$core -max [expr {470 + $late}] [get_ports {host_req_ready host_rsp_valid host_rsp_data* host_bisnp_valid host_bisnp_data* host_birsp_ready}]
+set_output_delay {*}$core -min $early [get_ports {host_req_ready host_rsp_valid host_rsp_data* host_bisnp_valid host_bisnp_data* host_birsp_ready}]
 
 # device fabric, top edge
-set_input_delay {*}$core -max 640 [get_ports {dev_req_valid dev_req_data* dev_cpl_ready}]
-set_input_delay {*}$core -min 0 [get_ports {dev_req_valid dev_req_data* dev_cpl_ready}]
-set_output_delay {*}$core -max 640 [get_ports {dev_req_ready dev_cpl_valid dev_cpl_data*}]
-set_output_delay {*}$core -min 0 [get_ports {dev_req_ready dev_cpl_valid dev_cpl_data*}]
+set_input_delay {*}$core -max [expr {640 + $late}] [get_ports {dev_req_valid dev_req_data* dev_cpl_ready}]
+set_input_delay {*}$core -min $early [get_ports {dev_req_valid dev_req_data* dev_cpl_ready}]
+set_output_delay {*}$core -max [expr {640 + $late}] [get_ports {dev_req_ready dev_cpl_valid dev_cpl_data*}]
+set_output_delay {*}$core -min $early [get_ports {dev_req_ready dev_cpl_valid dev_cpl_data*}]
 
 # memory ports, bottom edge
-set_input_delay {*}$core -max 530 [get_ports {mem0_req_ready mem1_req_ready}]
-set_input_delay {*}$core -min 0 [get_ports {mem0_req_ready mem1_req_ready}]
-set_output_delay {*}$core -max 530 [get_ports {mem0_req_valid mem0_req_data* mem1_req_valid mem1_req_data*}]
-set_output_delay {*}$core -min 0 [get_ports {mem0_req_valid mem0_req_data* mem1_req_valid mem1_req_data*}]
+set_input_delay {*}$core -max [expr {530 + $late}] [get_ports {mem0_req_ready mem1_req_ready}]
+set_input_delay {*}$core -min $early [get_ports {mem0_req_ready mem1_req_ready}]
+set_output_delay {*}$core -max [expr {530 + $late}] [get_ports {mem0_req_valid mem0_req_data* mem1_req_valid mem1_req_data*}]
+set_output_delay {*}$core -min $early [get_ports {mem0_req_valid mem0_req_data* mem1_req_valid mem1_req_data*}]
 
 # scan enable, with the budget of the host link beside it
 set_input_delay {*}$core -max 470 [get_ports scan_en]

@@ -45,42 +45,36 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Every clk port is registered next to its pin and meets a spine register across a short
-# wire, so the outside part of each path is given 40% of the period. The spine launches
-# 30 ps late and captures 30 ps early, which is the hold budget at the inputs.
-set outside [expr {0.4 * $clk_period}]
+# Every clk port is registered next to its pin, and the outside part of each path gets
+# 40% of the period, or the spine's part of it where that is longer (Physical design,
+# section Slice budgets). The spine launches slice inputs late and captures slice outputs
+# early, which gives the inputs their 30 ps of hold budget.
+set spine_part {
+  hreq_valid 680 hreq_data 740 dreq_valid 660 dreq_data 690 hreq_credit 560 dreq_credit 570
+  flip_cmd_valid 670 flip_cmd_data 740 flip_req_ready 490
+  flip_req_valid 570 flip_req_data 620 flip_done_valid 510 flip_done_data 570
+  birsp_valid 460 birsp_data 530 bisnp_ready 410 bisnp_valid 530 bisnp_data 650
+  ord_ready 400 rsp_ready 410 ord_valid 610 ord_data 570 rsp_valid 590 rsp_data 670 fatal 600
+}
 set inside_hold 30
-
-# request lanes and their credits
-set_input_delay {*}$core -max $outside [get_ports {hreq_valid hreq_data* dreq_valid dreq_data*}]
-set_input_delay {*}$core -min $inside_hold [get_ports {hreq_valid hreq_data* dreq_valid dreq_data*}]
-set_output_delay {*}$core -max $outside [get_ports {hreq_credit dreq_credit}]
-set_output_delay {*}$core -min 0 [get_ports {hreq_credit dreq_credit}]
-
-# flip commands, requests and completions
-set_input_delay {*}$core -max $outside [get_ports {flip_cmd_valid flip_cmd_data* flip_req_ready}]
-set_input_delay {*}$core -min $inside_hold [get_ports {flip_cmd_valid flip_cmd_data* flip_req_ready}]
-set_output_delay {*}$core -max $outside [get_ports {flip_req_valid flip_req_data* flip_done_valid flip_done_data*}]
-set_output_delay {*}$core -min 0 [get_ports {flip_req_valid flip_req_data* flip_done_valid flip_done_data*}]
-
-# back-invalidate snoops and responses
-set_input_delay {*}$core -max $outside [get_ports {birsp_valid birsp_data* bisnp_ready}]
-set_input_delay {*}$core -min $inside_hold [get_ports {birsp_valid birsp_data* bisnp_ready}]
-set_output_delay {*}$core -max $outside [get_ports {bisnp_valid bisnp_data*}]
-set_output_delay {*}$core -min 0 [get_ports {bisnp_valid bisnp_data*}]
-
-# ordered requests and responses
-set_input_delay {*}$core -max $outside [get_ports {ord_ready rsp_ready}]
-set_input_delay {*}$core -min $inside_hold [get_ports {ord_ready rsp_ready}]
-set_output_delay {*}$core -max $outside [get_ports {ord_valid ord_data* rsp_valid rsp_data* fatal}]
-set_output_delay {*}$core -min 0 [get_ports {ord_valid ord_data* rsp_valid rsp_data* fatal}]
+dict for {interface part} $spine_part {
+  set outside [expr {max(0.4 * $clk_period, $part)}]
+  set ports [get_ports $interface*]
+  if {[get_property [lindex $ports 0] direction] eq "input"} {
+    set_input_delay {*}$core -max $outside $ports
+    set_input_delay {*}$core -min $inside_hold $ports
+  } else {
+    set_output_delay {*}$core -max $outside $ports
+    set_output_delay {*}$core -min 0 $ports
+  }
+}
 
 # The slice number is tied at the top level, so its outside part is a tie cell alone.
 set_input_delay {*}$core -max 100 [get_ports slice_id*]
 set_input_delay {*}$core -min 0 [get_ports slice_id*]
 
 # scan enable
-set_input_delay {*}$core -max $outside [get_ports scan_en]
+set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$core -min $inside_hold [get_ports scan_en]
 
 # Chains leave a level through a lockup latch that opens on the falling edge, so scan data

@@ -75,3 +75,21 @@ set_least_periods $lib_file {clk ring_clk}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/dcoh_slice.lef
 }
+
+# The view's clock tree paths give the earliest and the latest register, not their mean,
+# which the top level's tree balances the spine against. The mean latency of the
+# registers, late and early, is written beside the view for a range of slews at clk.
+set registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend registers $pin }
+}
+set latency [open $::env(VIEWS_DIR)/dcoh_slice_clock_$corner.txt w]
+foreach slew {5 10 20 40 80} {
+  set_input_transition $slew [get_ports clk]
+  set late [lmap pin $registers { get_property $pin arrival_max_rise }]
+  set early [lmap pin $registers { get_property $pin arrival_min_rise }]
+  puts $latency [format "slew %d late %.2f early %.2f registers %d" $slew \
+    [expr {[tcl::mathop::+ {*}$late] / max(1, [llength $late])}] \
+    [expr {[tcl::mathop::+ {*}$early] / max(1, [llength $early])}] [llength $registers]]
+}
+close $latency

@@ -82,8 +82,26 @@ proc slice_window {corner} {
   lmap latency [view_latency $corner $slew] { expr {$pin_arrival + $latency} }
 }
 
+# mean arrival at the slices' registers: their pins' mean and the registers' mean latency
+# at the pins' mean slew, from the table that the view step writes, late at the slow
+# corner and early at the fast one
 proc slice_arrival {corner} {
-  expr {([tcl::mathop::+ {*}[slice_window $corner]]) / 2}
+  set file $::env(SLICE_VIEWS)/dcoh_slice_clock_$corner.txt
+  set channel [open $file]
+  set slews {}
+  set latencies {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^slew ([0-9.]+) late ([-0-9.]+) early ([-0-9.]+)} $line -> slew late early]} {
+      lappend slews $slew
+      lappend latencies [expr {$corner eq "slow" ? $late : $early}]
+    }
+  }
+  close $channel
+  if {[llength $slews] < 2} { error "clock balance: no register latency table in $file" }
+  set pins [get_pins [lmap name $::slice_names { string cat $name /clk }]]
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  set slew [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin slew_${side}_rise }]] / [llength $pins]}]
+  expr {[mean_arrival $pins $corner] + [interpolate $slews $latencies $slew]}
 }
 
 set ::slice_names {}

@@ -54,10 +54,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 
-# Repair aims 30 ps beyond zero: on the device ingress's input paths the flow read 11.4 ps
-# where the flat run at 1.000 ns read -4.2 ps, since the flat run's mean clock arrival
-# includes the slices' registers.
-export SETUP_SLACK_MARGIN = 30
+# The engine's ports are repaired with margins beyond their budgets, which the post-tree
+# hook gives the constraints. The flow and the top level's sign-off count the budgets from
+# the spine's mean clock arrival, the flat run from the engine's. The spine's mean came
+# 5 ps before the engine's at the slow corner and 10 ps before it at the fast one, so
+# setup gets 10 ps for the flat run, 5 for that offset and 5 for the extraction, and hold
+# 10 ps, of which the sign-off's extraction took up to 6.
+export PORT_SETUP_MARGIN = 20
+export PORT_HOLD_MARGIN = 10
 
 # Trunk and H-tree on M6 and M7. Their buffers are SLVT, because the trunk and the H-tree
 # take over half of the insertion budget. The trunk has a buffer every 260 um or less.
@@ -68,19 +72,21 @@ export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
 export CLOCK_TREE_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TAP_CELL = BUFx16f_ASAP7_75t_SL
 
-# The spine's trees below the taps, in LVT. Its clock gates are copied to clusters of their
-# registers as in the slice, so that its trees are no deeper than the slice's.
-export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+# The spine's trees below the taps take the slice's buffers, gates and clusters, all SLVT,
+# so that the spine's registers follow the slices' across corners. Each gate copy drives
+# its cluster with no buffer behind it, as in the slice, so a gate's enable is checked
+# against a clock one cell ahead of its registers'.
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_CLUSTER = 24
-export CLOCK_GATE_SPAN = 30
+export CLOCK_GATE_SPAN = 20
 export CTS_CLUSTER_SIZE = 24
 export CLOCK_MAX_SKEW = 20
 
 # Balance against the slices' registers, in pads of about 16 ps at the slow corner. The
 # boundary keeps 32 ps of hold at the fast corner, 30 ps and a further 2 ps that the routed
 # wires may take, with its registers at most 10 ps outside the slices' spread.
-export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_SL
 export CLOCK_PAD_STEP = 16
 export CLOCK_BOUNDARY_HOLD = 32
 export CLOCK_SKEW_ALLOWANCE = 10

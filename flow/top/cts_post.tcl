@@ -5,6 +5,7 @@ set_dont_touch [dict keys $::skew_groups]
 # Port budgets count from the mean arrival at the registers, which the constraints read
 # once the tree exists.
 set ::clock_tree_built 1
+set port_margin [dict create setup $::env(PORT_SETUP_MARGIN) hold $::env(PORT_HOLD_MARGIN)]
 source $::env(LEVEL_SDC)
 set ::clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 source $hooks/clock_report.tcl

@@ -13,18 +13,9 @@ source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
 source $hooks/htree.tcl
 source $hooks/skew.tcl
 
-# The tree builder works below the taps: on each group net, behind every clock gate there,
-# and on ring_clk from its port.
+# The tree builder works below the taps, on each group net and on ring_clk from its port.
+# The gates' own nets are left out, so that each gate drives its cluster directly.
 set tree_nets [lmap name [dict keys $::skew_groups] { [[[$block findInst $name] findITerm Y] getNet] getName }]
-for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-  set net [$block findNet [lindex $tree_nets $index]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-  }
-}
 lappend tree_nets ring_clk
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CLOCK_MAX_SKEW)]
