@@ -116,3 +116,33 @@ slack-groups:
 	  SPEF=$(FLAT_SIGNOFF)/$(GROUPS_TOP)/parasitics/SS.spef SDC=constraints/dcoh_1ghz_func.sdc SLACK_LIMIT=$(GROUPS_LIMIT) \
 	  GROUPS_REPORT=$(GROUPS_OUT)/top.txt $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/slack_groups.tcl > $(GROUPS_OUT)/top.log 2>&1
 	cat $(GROUPS_OUT)/slice.txt $(GROUPS_OUT)/top.txt
+
+# Clock arrivals of the port registers against the engine's and the spine's mean, with their
+# clock paths and the worst input paths, at both corners at 1.000 ns (flow/port_clocks.tcl).
+PORT_CLOCKS_OUT ?= $(FLAT)/port_clocks
+.PHONY: port-clocks
+port-clocks: $(FLAT_INPUTS)
+	rm -rf $(PORT_CLOCKS_OUT)
+	mkdir -p $(PORT_CLOCKS_OUT)
+	@status=0; $(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,flow/port_clocks.tcl,$(corner),func_1ghz,$(PORT_CLOCKS_OUT),port-clocks-$(corner)-func_1ghz)) exit $$status
+
+# Worst setup slack through each slice data pin at the slow corner at 1.000 ns, in the
+# slice's own run and in the flat run, and the outside budget that each interface needs
+# (flow/edge_slacks.tcl, scripts/edge_budgets.py).
+EDGE_OUT ?= $(FLAT)/edge_budgets
+EDGE_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/dcoh_slice_1ghz/layout/final.v
+EDGE_SLICE_SPEF ?= $(FLAT_SIGNOFF)/dcoh_slice_1ghz/parasitics/SS.spef
+.PHONY: edge-budgets
+edge-budgets: $(FLAT_INPUTS)
+	rm -rf $(EDGE_OUT)
+	mkdir -p $(EDGE_OUT)
+	EDGE_LEVEL=slice EDGE_OUT=$(EDGE_OUT)/slice.txt EDGE_SDC=constraints/dcoh_slice_1ghz_func.sdc FLAT_LIBS="$$($(call flat_libs,slow))" \
+	  SLICE_NETLIST=$(EDGE_SLICE_NETLIST) SLICE_SPEF=$(EDGE_SLICE_SPEF) \
+	  $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/edge_slacks.tcl > $(EDGE_OUT)/slice.log 2>&1
+	EDGE_LEVEL=flat EDGE_OUT=$(EDGE_OUT)/flat.txt FLAT_CORNER=slow FLAT_MODE=func_1ghz FLAT_SDC=$(FLAT_SDC_func_1ghz) \
+	  FLAT_LIBS="$$($(call flat_libs,slow))" SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  SLICE_SPEF=$(FLAT_SLICE_SPEF_slow) TOP_SPEF=$(FLAT_TOP_SPEF_slow) \
+	  $(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) flow/edge_slacks.tcl > $(EDGE_OUT)/flat.log 2>&1
+	python3 scripts/edge_budgets.py constraints/dcoh_slice.sdc $(EDGE_OUT)/slice.txt $(EDGE_OUT)/flat.txt > $(EDGE_OUT)/budgets.txt; \
+	  status=$$?; cat $(EDGE_OUT)/budgets.txt; exit $$status
