@@ -117,12 +117,14 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 
-# the slice alone: flip starts sent in each cycle around a host read of their page, and
-# the eight flip request slots started one at a time
+# the slice alone: flip starts sent in each cycle around a host read of their page, the
+# eight flip request slots started one at a time, a start in S4 while S5 writes the slot
+# of another page, a read that finds every slot held, full output queues and resets
+# while reads wait for slots
 [[extra_bench]]
 top = "dcoh_wake_tb"
 files = ["tests/bench/dcoh_wake_tb.sv"]
-plusargs = ["+test=start_race", "+test=slots"]
+plusargs = ["+test=start_race", "+test=slots", "+test=compare_cycle", "+test=held_slots", "+test=outputs_full", "+test=reset_wait"]
 
 # no input reaches a late wake of a waiting tracker entry
 [[coverage.exclude]]

@@ -21,8 +21,10 @@ module dcoh_wake_tb;
   logic                   flip_cmd_valid;
   logic [FLIP_CMD_W-1:0]  flip_cmd_data;
   logic                   ord_valid;
+  logic                   ord_ready;
   logic [ORD_W-1:0]       ord_data;
   logic                   rsp_valid;
+  logic                   rsp_ready;
   logic [SRSP_W-1:0]      rsp_data;
   logic                   bisnp_valid;
   logic [BISNP_W-1:0]     bisnp_data;
@@ -51,10 +53,10 @@ module dcoh_wake_tb;
     .birsp_valid     (1'b0),
     .birsp_data      ('0),
     .ord_valid       (ord_valid),
-    .ord_ready       (1'b1),
+    .ord_ready       (ord_ready),
     .ord_data        (ord_data),
     .rsp_valid       (rsp_valid),
-    .rsp_ready       (1'b1),
+    .rsp_ready       (rsp_ready),
     .rsp_data        (rsp_data),
     .bisnp_valid     (bisnp_valid),
     .bisnp_ready     (1'b1),
@@ -97,7 +99,7 @@ module dcoh_wake_tb;
     cycle <= cycle + 1;
     if (hreq_credit)
       credits <= credits + 1;
-    if (rsp_valid) begin
+    if (rsp_valid && rsp_ready) begin
       if (rsp_data[RSP_OP_LSB +: 4] != ROP_GRANT_S)
         stop($sformatf("response %h in cycle %0d is not a GrantS", rsp_data, cycle));
       grant_cycle[int'(rsp_data[RSP_TAG_LSB +: REQTAG_W])] = cycle;
@@ -246,9 +248,289 @@ module dcoh_wake_tb;
     end
   endtask
 
+  // fresh pages for the cases below, two to a bias set, so that no start names a victim
+  int page_count;
+
+  function automatic logic [PAGE_W-1:0] fresh_page();
+    logic [PAGE_W-1:0] page;
+    page = {17'(17'h00B0 + page_count / 256), 8'(page_count % 256)};
+    page_count++;
+    return page;
+  endfunction
+
+  task automatic wait_request(input logic [PAGE_W-1:0] page, input int from, input string what);
+    while (!requested.exists(int'(page)) && cycle < from + GRANT_LIMIT)
+      @(posedge clk);
+    if (!requested.exists(int'(page)))
+      stop($sformatf("%s asked for no flip within %0d cycles of cycle %0d", what, GRANT_LIMIT, from));
+  endtask
+
+  task automatic fill_slots(input int first_tag, output logic [PAGE_W-1:0] pages [FLIPS]);
+    int sent;
+    for (int slot = 0; slot < FLIPS; slot++) begin
+      pages[slot] = fresh_page();
+      send_read(line_of(pages[slot]), first_tag + slot, sent);
+    end
+    for (int slot = 0; slot < FLIPS; slot++)
+      wait_request(pages[slot], sent, $sformatf("the read of page %h", pages[slot]));
+  endtask
+
+  // A read of page A holds a slot, and a read of page B is sent with the start of A's
+  // flip that many cycles after it. At offset 1 the start is in S4 while B's read
+  // writes its own slot at S5. The start must free A's slot alone: A's read is granted,
+  // B's flip is asked for, and B's read waits for its own start.
+  task automatic compare_cycle();
+    int sent;
+    int started;
+    int tag;
+    logic [PAGE_W-1:0] first;
+    logic [PAGE_W-1:0] second;
+
+    tag = 200;
+    for (int offset = -2; offset <= 4; offset++) begin
+      first = fresh_page();
+      second = fresh_page();
+      send_read(line_of(first), tag, sent);
+      wait_request(first, sent, $sformatf("offset %0d, the read of page %h", offset, first));
+      wait_cycles(10);
+      fork
+        begin
+          wait_cycles(offset < 0 ? -offset : 0);
+          send_read(line_of(second), tag + 1, sent);
+        end
+        begin
+          wait_cycles(offset > 0 ? offset : 0);
+          start_and_end(0, first, started);
+        end
+      join
+      wait_grant(tag, started, $sformatf("offset %0d, the read of page %h", offset, first));
+      wait_request(second, sent, $sformatf("offset %0d, the read of page %h", offset, second));
+      if (grant_cycle.exists(tag + 1))
+        stop($sformatf("offset %0d: the read of page %h was granted before its start", offset, second));
+      start_and_end(1, second, started);
+      wait_grant(tag + 1, started, $sformatf("offset %0d, the read of page %h", offset, second));
+      $display("offset %2d: page %h granted after its start, page %h asked for and granted after its own start",
+               offset, first, second);
+      wait_cycles(20);
+      tag += 2;
+    end
+  endtask
+
+  // the starts of the held slots after the first one, and the flip of the waiting read
+  task automatic drain_slots(input logic [PAGE_W-1:0] pages [FLIPS], input int first_slot, input int first_tag,
+                             input logic [PAGE_W-1:0] waiting, input int waiting_tag, input string what);
+    int started;
+    for (int slot = first_slot; slot < FLIPS; slot++) begin
+      start_and_end(slot, pages[slot], started);
+      wait_grant(first_tag + slot, started, $sformatf("%s, the read of page %h", what, pages[slot]));
+    end
+    wait_request(waiting, started, $sformatf("%s, the waiting read of page %h", what, waiting));
+    if (grant_cycle.exists(waiting_tag))
+      stop($sformatf("%s: the waiting read of page %h was granted before its start", what, waiting));
+    start_and_end(0, waiting, started);
+    wait_grant(waiting_tag, started, $sformatf("%s, the waiting read of page %h", what, waiting));
+  endtask
+
+  // Eight reads hold the eight slots, and a ninth read of another page finds them held.
+  // The start of slot 0 is sent that many cycles after the ninth read, so that it
+  // reaches S5 before the read's own S5, just after it and well after it. The ninth
+  // read must take the freed slot and ask for its flip soon after that start.
+  task automatic held_slots();
+    int sent;
+    int started;
+    int tag;
+    int done_before [2];
+    logic [PAGE_W-1:0] pages [FLIPS];
+    logic [PAGE_W-1:0] waiting;
+
+    tag = 300;
+    for (int offset = -4; offset <= 10; offset++) begin
+      fill_slots(tag, pages);
+      waiting = fresh_page();
+      wait_cycles(10);
+      fork
+        begin
+          wait_cycles(offset < 0 ? -offset : 0);
+          send_read(line_of(waiting), tag + FLIPS, sent);
+        end
+        begin
+          wait_cycles(offset > 0 ? offset : 0);
+          start_and_end(0, pages[0], started);
+        end
+      join
+      wait_grant(tag, started, $sformatf("offset %0d, the read of page %h", offset, pages[0]));
+      wait_request(waiting, started, $sformatf("offset %0d, the ninth read", offset));
+      $display("offset %2d: the ninth read asked for its flip %0d cycles after the start of slot 0",
+               offset, requested[int'(waiting)] - started);
+      drain_slots(pages, 1, tag, waiting, tag + FLIPS, $sformatf("offset %0d", offset));
+      wait_cycles(20);
+      tag += FLIPS + 1;
+    end
+
+    // starts of slots 0 and 1 in consecutive cycles while the ninth read waits
+    fill_slots(tag, pages);
+    waiting = fresh_page();
+    send_read(line_of(waiting), tag + FLIPS, sent);
+    wait_cycles(20);
+    for (int id = 0; id < 2; id++)
+      done_before[id] = done_count.exists(id) ? done_count[id] : 0;
+    @(negedge clk);
+    started = cycle;
+    flip_cmd_valid = 1'b1;
+    flip_cmd_data = {1'b0, FLIP_ID_W'(0), 1'b1, pages[0]};
+    @(negedge clk);
+    flip_cmd_data = {1'b0, FLIP_ID_W'(1), 1'b1, pages[1]};
+    @(negedge clk);
+    flip_cmd_valid = 1'b0;
+    wait_grant(tag, started, "consecutive starts, the read of slot 0");
+    wait_grant(tag + 1, started, "consecutive starts, the read of slot 1");
+    wait_request(waiting, started, "consecutive starts, the ninth read");
+    $display("consecutive starts: the ninth read asked for its flip %0d cycles after the first",
+             requested[int'(waiting)] - started);
+    while ((done_count[0] == done_before[0] || done_count[1] == done_before[1]) && cycle < started + 200)
+      @(posedge clk);
+    if (done_count[0] == done_before[0] || done_count[1] == done_before[1])
+      stop("consecutive starts: a flip was not reported done");
+    @(negedge clk);
+    flip_cmd_valid = 1'b1;
+    flip_cmd_data = {1'b1, FLIP_ID_W'(0), 1'b1, pages[0]};
+    @(negedge clk);
+    flip_cmd_data = {1'b1, FLIP_ID_W'(1), 1'b1, pages[1]};
+    @(negedge clk);
+    flip_cmd_valid = 1'b0;
+    drain_slots(pages, 2, tag, waiting, tag + FLIPS, "consecutive starts");
+  endtask
+
+  // Six reads of host-bias pages fill the response and ordered-request queues, which are
+  // held not ready, while eight reads hold the slots and a ninth waits for any slot.
+  // The starts then wake reads that find no room for their outputs, and every read must
+  // be granted once the queues drain.
+  localparam int QUEUE_FILL = 6;
+
+  task automatic outputs_full();
+    int sent;
+    int started;
+    int tag;
+    int asked;
+    int drained;
+    logic [PAGE_W-1:0] hosted [QUEUE_FILL];
+    logic [PAGE_W-1:0] pages [FLIPS];
+    logic [PAGE_W-1:0] waiting;
+
+    tag = 500;
+    for (int index = 0; index < QUEUE_FILL; index++) begin
+      hosted[index] = fresh_page();
+      send_read(line_of(hosted[index]), tag + index, sent);
+      wait_request(hosted[index], sent, $sformatf("outputs held, the read of page %h", hosted[index]));
+      start_and_end(index, hosted[index], started);
+      wait_grant(tag + index, started, $sformatf("outputs held, the read of page %h", hosted[index]));
+    end
+    tag += QUEUE_FILL;
+
+    fill_slots(tag, pages);
+    waiting = fresh_page();
+    send_read(line_of(waiting), tag + FLIPS, sent);
+    wait_cycles(20);
+    @(negedge clk);
+    ord_ready = 1'b0;
+    rsp_ready = 1'b0;
+    for (int index = 0; index < QUEUE_FILL; index++)
+      send_read(line_of(hosted[index]), tag + FLIPS + 1 + index, sent);
+    wait_cycles(30);
+    asked = request_order.size();
+    for (int slot = 0; slot < 2; slot++)
+      start_and_end(slot, pages[slot], started);
+    wait_cycles(100);
+    if (request_order.size() != asked)
+      stop("outputs held: a woken read took a slot without room for its outputs");
+    @(negedge clk);
+    drained = cycle;
+    ord_ready = 1'b1;
+    rsp_ready = 1'b1;
+    for (int slot = 0; slot < 2; slot++)
+      wait_grant(tag + slot, drained, $sformatf("outputs held, the read of page %h", pages[slot]));
+    for (int index = 0; index < QUEUE_FILL; index++)
+      wait_grant(tag + FLIPS + 1 + index, drained, $sformatf("outputs held, the second read of page %h", hosted[index]));
+    wait_request(waiting, drained, "outputs held, the ninth read");
+    $display("outputs held: the woken reads waited for room, and the ninth read asked for its flip %0d cycles after the ports were ready",
+             requested[int'(waiting)] - drained);
+    drain_slots(pages, 2, tag, waiting, tag + FLIPS, "outputs held");
+  endtask
+
+  // Eight reads hold the slots, a ninth waits for any slot, and the start of slot 0 is
+  // sent that many cycles before rst_n falls. After the sweep no flip may be asked for
+  // and no read of before the reset granted, and a new read must be served as usual.
+  // ring_rst_n alone in the same place must leave every read to be granted.
+  task automatic reset_wait();
+    int sent;
+    int started;
+    int tag;
+    int asked;
+    logic [PAGE_W-1:0] pages [FLIPS];
+    logic [PAGE_W-1:0] waiting;
+
+    tag = 600;
+    for (int offset = 0; offset <= 8; offset++) begin
+      fill_slots(tag, pages);
+      waiting = fresh_page();
+      send_read(line_of(waiting), tag + FLIPS, sent);
+      wait_cycles(20);
+      send_command(1'b0, 0, pages[0], started);
+      wait_cycles(offset);
+      @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(40);
+      @(negedge clk);
+      credits = 0;
+      rst_n = 1'b1;
+      wait (credits == LANE_DEPTH);
+      asked = request_order.size();
+      wait_cycles(100);
+      if (request_order.size() != asked)
+        stop($sformatf("offset %0d: a flip was asked for after the reset", offset));
+      for (int old = tag; old <= tag + FLIPS; old++) begin
+        if (grant_cycle.exists(old) && grant_cycle[old] > started + offset)
+          stop($sformatf("offset %0d: read %0d of before the reset was granted in cycle %0d", offset, old, grant_cycle[old]));
+      end
+      pages[0] = fresh_page();
+      send_read(line_of(pages[0]), tag + FLIPS + 1, sent);
+      wait_request(pages[0], sent, $sformatf("offset %0d, the read after the reset", offset));
+      start_and_end(0, pages[0], started);
+      wait_grant(tag + FLIPS + 1, started, $sformatf("offset %0d, the read after the reset", offset));
+      $display("offset %2d: rst_n with eight held slots and a waiting read, no flip asked for after it, a new read granted",
+               offset);
+      tag += FLIPS + 2;
+    end
+
+    for (int offset = 0; offset <= 8; offset += 4) begin
+      fill_slots(tag, pages);
+      waiting = fresh_page();
+      send_read(line_of(waiting), tag + FLIPS, sent);
+      wait_cycles(20);
+      fork
+        start_and_end(0, pages[0], started);
+        begin
+          wait_cycles(offset);
+          @(negedge clk);
+          ring_rst_n = 1'b0;
+          wait_cycles(40);
+          @(negedge clk);
+          ring_rst_n = 1'b1;
+        end
+      join
+      wait_grant(tag, started, $sformatf("ring reset at offset %0d, the read of page %h", offset, pages[0]));
+      drain_slots(pages, 1, tag, waiting, tag + FLIPS, $sformatf("ring reset at offset %0d", offset));
+      $display("offset %2d: ring_rst_n with eight held slots and a waiting read, every read granted", offset);
+      tag += FLIPS + 1;
+    end
+  endtask
+
   initial begin
     cycle = 0;
     credits = 0;
+    page_count = 0;
+    ord_ready = 1'b1;
+    rsp_ready = 1'b1;
     hreq_valid = 1'b0;
     hreq_data = '0;
     flip_cmd_valid = 1'b0;
@@ -266,6 +548,14 @@ module dcoh_wake_tb;
 
     if ($test$plusargs("test=slots"))
       all_slots();
+    else if ($test$plusargs("test=compare_cycle"))
+      compare_cycle();
+    else if ($test$plusargs("test=held_slots"))
+      held_slots();
+    else if ($test$plusargs("test=outputs_full"))
+      outputs_full();
+    else if ($test$plusargs("test=reset_wait"))
+      reset_wait();
     else
       start_race();
 
