@@ -16,8 +16,10 @@ grade of release 2.0: section Speed grade of Physical design (commit
 eb4847b), the constraints and sign-off configurations of each grade (commit
 91df49d) and two forms of the tracker's new wake for a request that waits
 for a flip request slot, first one cycle after the start and then from the
-start's slot match compared at S4. Each review worked concrete cases
-through the design, and
+start's slot match compared at S4. A seventh review, which adds H1, worked
+cases through the S4 form of release 2.0 as it landed in commit 63e1230,
+without the term for the slot that S5 writes in the compare's cycle. Each
+review worked concrete cases through the design, and
 every finding below was shown with a failing case. R1 to R11 come from the
 first review, C1 to C6 from the second, T1 to T3 from the review of the
 clock tree, Q1, B1 and B2 from the fourth, and E1 and E2 from the fifth.
@@ -354,10 +356,13 @@ Physical design, except where a row says that its fix is not made.
        fails. Delays of 29, 30, 38, 46 and 54 cycles also give 101.
      - low
      - Made in the second form (E1). The start's slot match is compared at
-       S4 and registered, with the slot that S5 writes in that cycle, and
-       the wake stays in the start's own cycle. That form grants the read
-       in 88 cycles and the variants in 90 to 98 cycles, as release 1.2's
-       RTL does, which leaves those variants 2 cycles of margin.
+       S4 and registered, and the wake stays in the start's own cycle. As
+       reviewed, the match also took in the slot that S5 writes in that
+       cycle. The form that landed (commit 63e1230) leaves that slot out,
+       because S1 makes every request of a page with a queued start follow
+       it (H1). The reviewed form granted the read in 88 cycles and the
+       variants in 90 to 98 cycles, as release 1.2's RTL does, which leaves
+       those variants 2 cycles of margin.
      - the "eight held slots" case of ``+test=latency`` (88 cycles, 96 on
        the first form). The variants are a scratch case of the simulator,
        not in the project.
@@ -447,6 +452,28 @@ Physical design, except where a row says that its fix is not made.
      - Made (commit c53d970): run record Speed grade gives the sign-off
        lines of both probes and the figures of attempt 1.
      - run record Speed grade
+   * - H1
+     - Row G1 gave its fix as a slot match compared at S4 and registered
+       "with the slot that S5 writes in that cycle". The RTL that landed has
+       no such term. ``slot_started`` is loaded from ``slot_next_match``,
+       which reads ``slot_valid`` as it stands while the start is in S4
+       (``dcoh_flip_unit.sv``, lines 325 and 332), so a slot of the start's
+       page and direction written at S5 in that cycle would stay held, and
+       S1's queued-start compare alone keeps such a write from happening.
+       In a scratch copy of the landed RTL with ``queued_match`` tied to 0,
+       the read of ``+test=start_race`` at offset 1 writes its slot at S5
+       while the start of its page is in S4 and is not granted within 40
+       cycles. The same copy with the term that G1 describes grants it 14
+       cycles after the start. Read as written, G1 makes S1's rule a second
+       guard where it is the only one.
+     - low
+     - Made in this document. G1's fix now describes the landed form and
+       says what it relies on. The RTL is not changed, since no failing
+       case of the landed RTL was found while S1's compare is in place.
+     - ``+test=start_race`` of the slice bench, which fails at offset 1 on
+       the scratch copy without the queued-start compare, and the pipeline
+       model's ``pipeline_queued_start`` row. No test fails on the landed
+       RTL, because the fault was in this document.
 
 The fourth review worked the following cases through and found no other
 failure. Which of them ran in the simulator is said with each.
@@ -688,3 +715,60 @@ slow corner is 3.0 ps at 1 GHz, at ``dev_req_data[0]``, and 58.9 ps at
 is the same at both grades (4.5 ps in all). The flat runs of both grades
 had not been made on these layouts, and no layout, timing or equivalence
 check of either form of the new wake was part of this review.
+
+The seventh review found no failing case of the landed RTL in the
+following cases. A request in S5 in cycle t left S1 in t-4, because S2 to
+S5 never stall (``dcoh_lookup.sv``, line 206), and a start in S4 in t was
+taken from the command queue in that same cycle t-4, since S1 loads a new
+operation only as the last one leaves (``dcoh_s1.sv``, lines 217 and 238).
+A start can be taken only once ``command_valid`` is set, at the same edge
+that sets its ``queued_start`` bit (``dcoh_flip_unit.sv``, lines 168 and
+184), so such a request of the start's page saw ``queued_match`` and
+followed the start (``dcoh_s1.sv``, lines 165 and 175). A start that is
+still in the command input register is not yet queued, but it cannot be
+taken before the next cycle, so a request that passes S1 then writes its
+slot a cycle before the start reaches S4, where the compare sees it. A slot
+of another page written at S5 in the compare's cycle takes an index that is
+free in that cycle, so the match never names it, and the release of line
+362 leaves it held for its own start (``+test=compare_cycle``, at offset 1).
+A request of a page whose start is in S2 to S5 follows its transition
+entry, and one in S1 when the start is applied is marked and replays, so
+no request takes a slot after its page's start was compared
+(``+test=start_race``, offsets -6 to 14). A wait for any slot begins at S5,
+which a start never shares, and a start in S4 in that cycle frees its slot
+at the next edge, when the entry already waits and ``pending_release``
+wakes it (``dcoh_tracker.sv``, lines 108 and 219). A start one cycle
+earlier has freed its slot before the request decides. Two starts never
+reach S5 closer than six cycles apart, because a bias operation waits while
+another is in S1 to S5 or in the write buffer (``dcoh_slice.sv``, line
+608), so commands for slots 0 and 1 sent in consecutive cycles were applied
+apart and the waiting read took the first freed slot (``+test=held_slots``,
+offsets -4 to 10: at offset 0 the start reached S5 a cycle before the
+read's S5, at offset 1 a cycle after it). A reset of ``rst_n`` clears
+``slot_started`` with the slots, the tracker and the stage valids
+(``dcoh_flip_unit.sv``, lines 330 and 356), and ``ring_rst_n`` touches none
+of them. ``+test=reset_wait`` asserts ``rst_n`` for 40 cycles with eight
+held slots and a read waiting for any slot, at nine points from the start's
+command on, among them the start in S4 and the start in S5. No flip was
+asked for and no earlier read granted after the sweep, and a new read was
+served. ``ring_rst_n`` alone at three points left every read to be granted.
+With the response and ordered-request queues full and their ports not
+ready, two starts woke the reads of their slots and the read that waited
+for any slot. None of them took S1 until the queues drained, flips kept
+S1, and every read was granted once the ports were ready
+(``+test=outputs_full``). A flip that ends while a woken read replays, and a
+start while such a read is in S1 to S5, were worked by reading only (the
+transition entry stays until the end's bias row is written, and the three
+S1 rules above apply to a replay as to a new request). A full BISnp queue
+was also worked by reading only, since the slice bench owes no BISnp. The
+six cases of the slice bench ran in the simulator and in Verilator on the
+landed RTL with seed 1, all passing, and a scratch monitor in every run
+found no slot of a started page and direction held in the six cycles after
+its start, no entry waiting on a slot other than its own, and no entry
+waiting for any slot while a slot was free, over 240 starts and 24 waits
+for any slot. ``pipeline_slots_ahead`` (856,944 states, 231 s) and
+``pipeline_foreign_starts`` (819,789 states, 108 s) passed on two threads,
+and ``pipeline_queued_start`` gave its counterexample after 3,164 states.
+The locked testbench, the netlists, device requests and flips to device
+bias, which the slice bench does not drive, and the whole engine with its
+flip sequencer were not run in this review.
