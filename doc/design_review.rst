@@ -761,7 +761,7 @@ start while such a read is in S1 to S5, were worked by reading only (the
 transition entry stays until the end's bias row is written, and the three
 S1 rules above apply to a replay as to a new request). A full BISnp queue
 was also worked by reading only, since the slice bench owes no BISnp. The
-six cases of the slice bench ran in the simulator and in Verilator on the
+six cases of the slice bench ran in the simulator on the
 landed RTL with seed 1, all passing, and a scratch monitor in every run
 found no slot of a started page and direction held in the six cycles after
 its start, no entry waiting on a slot other than its own, and no entry
