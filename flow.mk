@@ -29,12 +29,12 @@ endef
 # slice synthesis
 synth-slice: $(SLICE)/synth/dcoh_slice.v
 
-$(SLICE)/synth.sum: $(RTL_FILES) constraints/dcoh_slice.sdc tools/synth.tcl FORCE
+$(SLICE)/synth.sum: $(RTL_FILES) constraints/dcoh_slice.sdc constraints/dcoh_slice_synth.sdc tools/synth.tcl FORCE
 	$(checksum)
 
 $(SLICE)/synth/dcoh_slice.v: $(SLICE)/synth.sum
 	rm -rf $(SLICE)/synth
-	$(call synthesize,dcoh_slice,$(SLICE)/synth,constraints/dcoh_slice.sdc,$(RTL_FILES))
+	$(call synthesize,dcoh_slice,$(SLICE)/synth,constraints/dcoh_slice_synth.sdc,$(RTL_FILES))
 
 # slice floorplan: outline, pins, SRAMs, taps, grid and the scan flops
 SLICE_FLOORPLAN_INPUTS := $(SLICE)/synth/dcoh_slice.v constraints/dcoh_slice.sdc flow/slice/config.mk \

@@ -57,8 +57,9 @@ set spine_part {
   ord_ready 400 rsp_ready 410 ord_valid 610 ord_data 570 rsp_valid 590 rsp_data 670 fatal 600
 }
 set inside_hold 30
+if {![info exists spine_budgets]} { set spine_budgets 1 }
 dict for {interface part} $spine_part {
-  set outside [expr {max(0.4 * $clk_period, $part)}]
+  set outside [expr {$spine_budgets ? max(0.4 * $clk_period, $part) : 0.4 * $clk_period}]
   set ports [get_ports $interface*]
   if {[get_property [lindex $ports 0] direction] eq "input"} {
     set_input_delay {*}$core -max $outside $ports

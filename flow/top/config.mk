@@ -56,12 +56,12 @@ export LEVEL_SDC = $(SDC_FILE)
 
 # The engine's ports are repaired with margins beyond their budgets, which the post-tree
 # hook gives the constraints. The flow and the top level's sign-off count the budgets from
-# the spine's mean clock arrival, the flat run from the engine's. The spine's mean came
-# 5 ps before the engine's at the slow corner and 10 ps before it at the fast one, so
-# setup gets 10 ps for the flat run, 5 for that offset and 5 for the extraction, and hold
-# 10 ps, of which the sign-off's extraction took up to 6.
-export PORT_SETUP_MARGIN = 20
-export PORT_HOLD_MARGIN = 10
+# the spine's mean clock arrival, the flat run from the engine's, which came about 5 ps
+# later at both corners. Setup gets 10 ps for the flat run and 5 for that offset. Hold gets
+# 12 ps, since the sign-off's extraction read up to 6 ps less hold than the flow's, and the
+# top level's own sign-off must keep the rest, while the flat run gains the 5 ps back.
+export PORT_SETUP_MARGIN = 15
+export PORT_HOLD_MARGIN = 12
 
 # Trunk and H-tree on M6 and M7. Their buffers are SLVT, because the trunk and the H-tree
 # take over half of the insertion budget. The trunk has a buffer every 260 um or less.
