@@ -78,6 +78,17 @@ kept under ``tests/cases/``. The commands of the simulator are in ``tools/``.
        ``make views-top`` writes
      - size, class, every pin in the same order, and each pin's direction,
        use and shapes are equal, so that the chip takes either grade
+   * - ``edge-budgets``
+     - layout sessions that time every slice data pin's worst setup path at
+       the slow corner and 1.000 ns, in the slice alone and in each slice of
+       the flat engine (``flow/edge_slacks.tcl``), then
+       ``scripts/edge_budgets.py`` with the budgets of
+       ``constraints/dcoh_slice.sdc``
+     - the 1 GHz runs' final netlists and slow extractions of both levels
+     - the spine's part of every interface's worst path (the slice's budget
+       plus the slice run's slack less the flat run's) is within the
+       interface's budget, both runs have positive slack, and no pin is
+       timed in the flat run alone
    * - ``check-views``
      - ``scripts/check_views.py``, after a layout session for each corner
        that times the routed slice's clock insertion without derates
@@ -131,6 +142,10 @@ on its bad input and prints the expected line.
      - ``tests/cases/engine_lef/bad.sed`` on a copy of release 1.2's
        abstract of the engine: a taller die, one pin moved by 64 nm and one
        pin's direction turned, each of which must be reported
+   * - ``edge-budgets-bad-fails``
+     - ``tests/cases/edge_budgets/``: one bus whose spine part exceeds its
+       budget by 20 ps, one pin that only the flat run times and one
+       negative flat slack, each of which must be reported
    * - ``check-views-bad-fails``
      - the sed scripts in ``tests/cases/views_bad/`` on copies of the
        views: a taller slice, a slice pin left out and one moved to M3, a
@@ -396,6 +411,14 @@ project's checks judge the views and the test of the finding.
        corner (``flow/wake_path.tcl``)
      - it gives figures only: the worst setup slack into the tracker's
        state, wait targets and late copies
+   * - ``port-clocks``
+     - the flat engine at 1.000 ns, one corner a session
+       (``flow/port_clocks.tcl``)
+     - it gives figures only, and fails when a group has no clocked
+       register or a clock path cannot be read: each port register group's
+       clock arrival against the engine's and the spine's mean, the early
+       to late spread, one register's clock path stage by stage, the worst
+       input paths, and every input endpoint's slack
    * - ``slack-groups``
      - timing of each level's final netlist from the 1 GHz sign-off runs
        with their slow extraction (``flow/slack_groups.tcl``)
@@ -406,46 +429,53 @@ project's checks judge the views and the test of the finding.
 Results on the routed levels
 ----------------------------
 
-Release 2.0's own checks ran on the layouts that make built from a clean
-clone (run record Release 2.0, with release 1.2's figures beside them).
-Every check passed but ``make flat-timing-1ghz``, which misses 1.000 ns by
-3.6 ps at the device ingress (``tb/pending``).
+Release 2.1's own checks ran on the layouts that make built from a clean
+clone (run record Release 2.1, with release 2.0's figures beside them).
+Every check passed at both periods.
 
-.. list-table:: Own checks on release 2.0's routed levels
+.. list-table:: Own checks on release 2.1's routed levels
    :header-rows: 1
 
    * - check
      - result
    * - ``make flat-timing``
      - pass at both corners in both modes at 1.176 ns, worst setup
-       +131.0 ps, hold +7.4 ps, slice edges +19.7 ps and ring segments
-       +72.4 ps at the fast corner, and the reset's path to the data ports
-       at most 855.7 ps
+       +127.5 ps, hold +7.6 ps, slice edges +29.3 ps and ring segments
+       +89.3 ps at the fast corner, and the reset's path to the data ports
+       at most 846.3 ps
    * - ``make flat-timing-1ghz``
-     - fails at the slow corner: -3.6 ps at 10 endpoints; passes at the
-       fast corner
+     - pass at both corners, worst setup +2.5 ps (``dev_req_data[59]``),
+       hold +7.6 ps
    * - ``make clock-figures``
-     - pass, insertion delay 559.5 ps, skew 47.4 ps and tap spread 6.0 ps
-       at the slow corner, 404.3, 42.9 and 4.9 ps at the fast one
+     - pass, insertion delay 561.0 ps, skew 44.6 ps and tap spread 9.1 ps
+       at the slow corner, 403.3, 33.3 and 8.7 ps at the fast one
+   * - ``make edge-budgets``
+     - pass, every interface's spine part at least 62.2 ps inside its
+       budget, both runs positive
    * - ``make slice-utilization``
-     - pass, 54.96%
+     - pass, 54.92%
    * - ``make channel-widths``
      - pass, 11.880 um
    * - ``make hold-buffer-share``
-     - pass, slice 2.86%, top 2.46%
+     - pass, slice 2.92%, top 2.44%
    * - ``make slvt-share``
-     - pass, engine 4.6%
+     - pass, engine 6.9%
    * - ``make count-cells``
-     - pass, 368,920 cells and 40 macros
+     - pass, 370,114 cells and 40 macros
    * - ``make scan-shift-top`` on the routed netlists
-     - pass, nine chains, 200 of 200 bits on each
+     - pass, nine chains
    * - ``make ir-drop-sum``, ``make ir-drop-sum-1ghz``
-     - pass, at 850 MHz power VDD 0.816% and VSS 0.946%, at 1 GHz power VDD 0.952% and VSS 1.102%
+     - pass, at 850 MHz power VDD 0.903% and VSS 0.897%, at 1 GHz power
+       VDD 1.051% and VSS 1.047%
+   * - ``make xcheck``
+     - pass
    * - ``make engine-lef-check``
      - pass, 698 pins and 824 pin shapes equal to release 1.2's
    * - ``make check-views`` (``make handoff``)
      - pass, 26 checks, and the bad case fails as expected
 
+Release 2.0's own checks passed but ``make flat-timing-1ghz``, which
+missed 1.000 ns by 3.6 ps at the device ingress (run record Release 2.0).
 The release run of commit 5afd593 ran every check again on release 1.2's
 patched layouts, and each passed (run record Release 1.2). Release 1.1's
 own results follow.

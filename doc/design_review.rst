@@ -429,17 +429,17 @@ Physical design, except where a row says that its fix is not made.
        while the port registers are RVT (90.2 ps, and setup times of 20.7
        to 34.2 ps).
      - medium
-     - Made in part (commit 27f5885). The section gives the spine's
-       measured part of these paths and the register-level figures of RVT
-       port registers, and says that a change inside the slice that uses
-       its full 60% there must be judged by the flat run. The spine's
-       logic is not moved behind registers and the slice's budgets are not
-       set from the spine's part in release 2.0.
-     - sign-off ``slack`` of ``signoff/dcoh_1ghz.toml``,
-       ``signoff/dcoh.toml`` and the two slice configurations on the same
-       layouts, and ``make flat-timing`` at both grades, which time these
-       paths whole. Nothing compares the top level's part with the slice's
-       budget.
+     - Made in part in release 2.0 (commit 27f5885), which gave the
+       spine's measured part of these paths and the register-level figures
+       of RVT port registers. Made in release 2.1: each interface's outside
+       budget is set from the spine's measured part at 1.000 ns and half of
+       the flat slack, in the slice's constraints and in the port entries of
+       both slice configurations (Physical design, section Slice budgets).
+       The spine's logic is not moved behind registers.
+     - ``make edge-budgets``, which compares the spine's part of each
+       interface's worst path with its budget on the routed levels, and
+       fails on the bad case of ``make edge-budgets-bad-fails``; sign-off
+       ``slack`` of the four configurations.
    * - G5
      - Section Speed grade cites run record Speed grade for the endpoints
        that release 1.2's layouts miss at 1.000 ns and for the reflow that

@@ -11,7 +11,7 @@ once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
 The engine is sold at two speed grades from the same views: 850 MHz and
-1 GHz. The sign-off state of release 2.0 is given in the README and in
+1 GHz. The sign-off state of release 2.1 is given in the README and in
 section Status.
 
 Hand-off views
@@ -328,8 +328,8 @@ BISnps that were owed. The data ports are idle from the third edge of
 ``clk`` after ``rst_n`` falls. A transfer at the first two edges is lost in
 the reset, so the device fabric, too, must be reset with the engine or hold
 its requests for two cycles after ``rst_n`` falls. The reset's path to the
-readies and valids takes at most 855.7 ps at the slow corner
-(``mem0_req_valid``, ``make flat-timing`` on release 2.0's layouts).
+readies and valids takes at most 846.3 ps at the slow corner
+(``mem0_req_valid``, ``make flat-timing`` on release 2.1's layouts).
 
 Port budgets
 ------------
@@ -524,24 +524,27 @@ wait for ``STATUS.idle``. A double error sets ``STATUS.fatal``, and only
 Status
 ------
 
-Release 2.0 lays both levels out again from the RTL of commit 63e1230, with
-the main clock at 1.000 ns, in release 1.2's slice outline and engine die.
-The engine's LEF equals release 1.2's (size, pins in order, directions and
-shapes, ``make engine-lef-check``), so either grade takes the place of
-release 1.2 with no change at the chip's level. The slice's pins may have
-moved inside the engine, and every other view is new. The views are the
-same for both grades. Each grade's SDC files are the mode files of its
-sign-off configurations (``constraints/dcoh_func.sdc`` at 1.176 ns,
-``constraints/dcoh_1ghz_func.sdc`` at 1.000 ns, ``constraints/dcoh_shift.sdc``
-for both), and the Liberty views were written from the 1.000 ns constraints.
+Release 2.1 lays both levels out again from the RTL of release 2.0 (commit
+63e1230), with the main clock at 1.000 ns, in release 1.2's slice outline
+and engine die. The engine's LEF equals release 1.2's (size, pins in order,
+directions and shapes, ``make engine-lef-check``), so either grade takes
+the place of release 1.2 or 2.0 with no change at the chip's level. Every
+other view is new, and the views are the same for both grades. Each
+grade's SDC files are the mode files of its sign-off configurations
+(``constraints/dcoh_func.sdc`` at 1.176 ns,
+``constraints/dcoh_1ghz_func.sdc`` at 1.000 ns,
+``constraints/dcoh_shift.sdc`` for both), and the Liberty views were
+written from the 1.000 ns constraints.
 
-At 850 MHz the engine is signed off. At 1 GHz each level's own sign-off
-passes, but the flat run across both levels misses 1.000 ns by 3.6 ps on
-the device ingress from ``dev_req_data`` and on ``dev_cpl_ready``, so the
-1 GHz grade is not signed off (run record Release 2.0). A chip that uses the
-1 GHz grade must keep the device fabric's input delay about 4 ps under the
-specification's 640 ps until that is closed.
+The engine is signed off at both grades. Its port budgets are those of the
+specification and count from the mean clock arrival of the engine's
+registers, which the spine's port registers follow at both corners
+(Physical design, section Speed grade). The slice's own constraints give
+each slice interface an outside budget of at least 40% of the period, or
+the spine's measured part where longer (Physical design, section Slice
+budgets), so a slice built again to its hand-off constraints keeps the
+engine's timing.
 
-Releases 1.2 (commit 5afd593), 1.1 (commit afa8390) and 1.0 (commit
-e32684a) stay buildable from their commits, with their records in
-``runs/``.
+Releases 2.0 (commit 457865f), 1.2 (commit 5afd593), 1.1 (commit
+afa8390) and 1.0 (commit e32684a) stay buildable from their commits, with
+their records in ``runs/``.

@@ -142,10 +142,12 @@ slice 7 runs along the right end of the spine.
 Port budgets
 ~~~~~~~~~~~~
 
-Every slice port is registered next to its pin and meets a spine register
+Every slice port is registered next to its pin. Most meet a spine register
 across the spine's edge, so the part of each path outside the slice is
-short. It is given 40% of the period, which leaves the slice 60% for its
-own register and wire. The slice is closed against inputs that change no
+short, and it is given 40% of the period, which leaves the slice 60% for
+its own register and wire. Where the spine's logic lies between the pin and
+its register, the interface's budget is set from the spine's measured part
+of the path at 1.000 ns (section Speed grade, Slice budgets). The slice is closed against inputs that change no
 earlier than 30 ps after the mean clock arrival, and its outputs have no
 hold requirement of their own at that arrival. The slice's timing views
 carry the hold that follows at each input pin. The top level meets it by
@@ -163,10 +165,14 @@ top level's share of 10%.
      - input delay, min / max (ps)
      - output delay, min / max (ps)
    * - ``hreq_*``, ``dreq_*``, ``flip_cmd_*``, ``birsp_*``, readies,
-       credits, valids and data, ``fatal``, ``scan_en``
+       credits, valids and data, ``fatal``
+     - ``clk``
+     - 30 / 0.4 of the period, or the interface's budget where longer
+     - 0 / 0.4 of the period, or the interface's budget where longer
+   * - ``scan_en``
      - ``clk``
      - 30 / 0.4 of the period
-     - 0 / 0.4 of the period
+     -
    * - ``slice_id``
      - ``clk``
      - 0 / 100
@@ -454,9 +460,11 @@ lower-left corner of the die, as the clock figures of the flat run count
 them (section Flat timing). The delays of the trees shrink by about a third
 from the slow corner to the fast one, so a tree that meets the budget at
 the slow corner meets it at the fast one too, and both corners are
-measured. The slice's tree in SLVT and the spine's trees in LVT shrink by
-different factors, so the arrivals on the two sides of a slice edge are
-measured at each corner too (section Flat timing).
+measured. Cells of different threshold voltage shrink by different factors
+(an SLVT ``BUFx2`` from 16.1 to 9.9 ps, an LVT one from 19.1 to 11.0 ps at
+the least load), so the spine's trees below the taps are built of the same
+SLVT buffers and gates as the slice's, and their registers follow the
+slices' across corners (section Speed grade).
 
 .. list-table:: Clock budget, slow corner (ps)
    :header-rows: 1
@@ -715,19 +723,27 @@ the H-tree, the slice taps' included, gets the non-default rule
 spine taps' nets join the tree below them.
 
 The spine's clock gates are copied to clusters of their registers as in
-the slice, since behind a single gate the tree builder had laid up to
-400 um of wire and about 200 ps of tree along the spine, which made the
-spine later than the slices.
+the slice, at most 24 registers and 20 um across, since behind a single gate
+the tree builder had laid up to 400 um of wire and about 200 ps of tree
+along the spine, which made the spine later than the slices. Each copy is
+an SLVT ``ICGx4`` and drives its cluster with no buffer behind it, so that
+a gate's enable is checked against a clock one cell ahead of its
+registers', where a tree behind the gate had put it about 50 ps ahead.
 
 Below each spine tap the registers are split into three groups: those that
 capture slice outputs, those that launch slice inputs, and the rest. Each
 group has its own buffer for plain registers and one for clock gates. The
-tree builder builds the tree below each of these and behind every clock
-gate. Each group, and the registers behind each clock gate, is then delayed
-by buffers of about 16 ps at the slow corner. Normal registers are brought
-to the arrival of the slices' registers, taken as the slice pin's arrival
-plus the middle of the shortest and longest clock paths in the slice's
-timing view. Registers that capture slice outputs stay early, and those
+tree builder builds the tree below each of these with the slice's SLVT
+buffers. Each group, and the registers behind each clock gate, is then
+delayed by SLVT ``BUFx2`` pads of about 16 ps at the slow corner. Normal
+registers are brought to the mean late arrival of the slices' registers,
+taken as the slice pins' mean arrival plus the registers' mean latency at
+the pins' slew. The view step writes that latency beside the slice's
+timing views (``dcoh_slice_clock_slow.txt`` and ``_fast.txt``), for clock
+slews of 5 to 80 ps. The view's own shortest and longest clock paths give
+the earliest register early and the latest late, and their middle fell
+27 ps short of the registers' mean late latency (run record Release 2.1).
+Registers that capture slice outputs stay early, and those
 that launch slice inputs go late, until every path between a slice and the
 spine has at least 32 ps of hold at the fast corner, which is 30 ps and
 2 ps for the routed wires, or until they reach the 10 ps allowance beyond
@@ -796,12 +812,15 @@ Choices
        570.2 ps, and the tap spread rose from 4.0 to 5.9 ps with the top
        level's new routes (run record Release 1.1).
    * - gate copies that drive their clusters with no buffer behind them
-     - no
-     - The tree builder already counts the delay behind each gate when it
-       balances the tree, so a gate leaves the tree where its arrival fits.
-       Without buffers behind the gates the slice's latest register came at
-       220.0 ps against 209.3, because one copy drove 12 registers over a
-       40 fF net with 272 ps of slew, far above the limit on clock pins.
+     - in the spine, from release 2.1
+     - In the slice the tree builder already counts the delay behind each
+       gate when it balances the tree, so a gate leaves the tree where its
+       arrival fits. Without buffers behind the gates the slice's latest
+       register came at 220.0 ps against 209.3, because one copy drove 12
+       registers over a 40 fF net with 272 ps of slew, far above the limit
+       on clock pins. In the spine a gate's enable from an input port
+       (``dev_cpl_ready``) lost the tree behind the gate from its setup
+       time, and its clusters span at most 20 um.
    * - one level fewer in the H-tree
      - no
      - Without the column buffers the insertion delay fell by 6.3 ps and the
@@ -818,9 +837,18 @@ Choices
        tap spread rose to 27.0 ps (section Top level). This needs the left
        branch drawn wide over its length, and the budget is met without it.
    * - SLVT buffers and gates in the spine's trees
-     - no
-     - With the SLVT slice tree the skew rose from 61.9 to 81.5 ps and the
-       latest sink became a spine register at 582.0 ps.
+     - yes, from release 2.1
+     - The spine's port registers must follow the engine's mean arrival at
+       both corners, since the flat run counts the port budgets from it
+       (section Speed grade). With the LVT trees of release 2.0 the spine's
+       mean came 15.2 ps before the engine's at the slow corner and 20.8 ps
+       before it at the fast one. A first trial with the SLVT slice tree
+       had raised the skew from 61.9 to 81.5 ps, with a spine register
+       latest at 582.0 ps. Balanced to the slices' mean latency, the SLVT
+       spine trees of release 2.1 give 44.6 ps of skew and 561.0 ps of
+       insertion delay at the slow corner, and the spine's mean comes
+       3.9 ps before the engine's at the slow corner and 4.4 ps at the fast
+       one (run record Release 2.1).
 
 Flat timing
 -----------
@@ -1048,29 +1076,17 @@ the macro and the rest in the wire to the register, with room to spare.
 The S1 path to the SRAM inputs (oldest lane head, set-conflict check,
 address and enables) has 1,000 less 35, 20 and 55 ps.
 
-Slice ports keep 40% of the period outside the slice, which is 400 ps at
-1.000 ns and 470 ps at 1.176 ns. Each grade's configuration states its own
-port budgets. The flow's slice constraints take 40% of their own period,
-so the slice is built against 400 ps outside and 600 inside. A slice to
-spine path is a port register beside the pin, at most 12 um of channel or
-spine edge and a register in the spine where the spine's logic allows it.
-Hold across the edge does not depend on the period: the spine's boundary
-registers stand at most 10 ps beyond the slices' spread of arrivals, and
-hold buffers make up the rest of the slice's 30 ps (sections Port budgets
-and Clocking). The base run's hold reports at the fast corner are the same
-at both grades. Scan ports keep 40% of half the period outside, 200 ps at
-1.000 ns.
-
-Not every spine path at the slice edge keeps to its 40%. Some slice outputs
-and inputs meet logic in the spine before a register: ``rsp_valid`` feeds
-the back-invalidate merge's counts, and ``flip_cmd_data`` and ``hreq_valid``
-come from the flip sequencer's and the lanes' logic. On the base run's
-layouts at 1.000 ns the spine's part of these paths is about 507, 638 and
-588 ps, against 400, while the slice's own part keeps its slack (184, 428
-and 386 ps). Both levels meet timing on these paths, and the flat run times
-them whole, but a later change inside the slice that used its full 60%
-there would fail the top level. The budgets stay at 40% in release 2.0, and
-such a change must be judged by the flat run (design review G4).
+Slice ports keep at least 40% of the period outside the slice, which is
+400 ps at 1.000 ns and 470 ps at 1.176 ns, and an interface whose spine
+part is longer gets that part as its budget (section Slice budgets). Each
+grade's configuration states its own port budgets. A slice to spine path
+is a port register beside the pin, at most 12 um of channel or spine edge
+and a register in the spine where the spine's logic allows it. Hold across
+the edge does not depend on the period: the spine's boundary registers
+stand at most 10 ps beyond the slices' spread of arrivals, and hold buffers
+make up the rest of the slice's 30 ps (sections Port budgets and Clocking).
+The hold reports at the fast corner are the same at both grades. Scan
+ports keep 40% of half the period outside, 200 ps at 1.000 ns.
 
 Paths that miss at 1.000 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1184,20 +1200,264 @@ start was tried first and dropped, since it slowed a chain of starts
 Results
 ~~~~~~~
 
-On release 2.0's layouts the slice's worst setup path at 1.000 ns is S1's
-allocation decision into the tracker's state (+44.4 ps), and the top
-level's is the device ingress (+12.2 ps alone). The flat run meets
-1.176 ns with 131.0 ps and misses 1.000 ns by 3.6 ps at 10 endpoints, the
-device ingress slots from ``dev_req_data`` and ``dev_cpl_ready``. These
-inputs have 360 ps of the period after the device fabric's 640 ps, for
-about 180 um of wire from the top-edge pins to the ingress registers in
-the spine and for the hold that the same path needs at the fast corner with
-a minimum input delay of 0. Their clock's OCV counts against both checks,
-and the hold slack at the fast corner is 0.1 ps, so the window between the
-two is closed (run record Speed grade). Release 2.0 is therefore signed
-off at 850 MHz only. The clock figures, the hold across every slice edge
-and ring segment, and the drop at 1 GHz power hold at both grades.
+Release 2.0's layouts met 1.000 ns at each level alone but missed it flat
+by 3.6 ps at 10 endpoints, the device ingress slots from ``dev_req_data``
+and the enable of a clock gate from ``dev_cpl_ready``, so release 2.0 was
+signed off at 850 MHz only. Release 2.1 opens these inputs at their cause
+(section Port inputs) and sets the slice's budgets from the spine's parts
+(section Slice budgets), and is signed off at both grades. Its figures are
+in the README and in run record Release 2.1.
 
+Port inputs
+~~~~~~~~~~~
+
+An input port's budget counts from the mean clock arrival at the registers
+of the level that is timed: the spine's registers in the top level's flow
+and sign-off, where the slices are macros, and every register of the engine
+in the flat run, which is how the engine is integrated. The device fabric
+gives 640 ps of the period outside, and the same input needs hold at the
+fast corner with a minimum input delay of 0. The setup check at the slow
+corner and the hold check at the fast corner share one window, which these
+items take, in the measurement on release 2.0's layouts (``make
+port-clocks``, run record Release 2.1):
+
+.. list-table:: Window of a device ingress input at 1.000 ns, release 2.0 (ps)
+   :header-rows: 1
+
+   * - item
+     - slow corner, setup
+     - fast corner, hold
+   * - OCV of the reference register's clock path, which the input delay
+       counts from, late for setup and early for hold
+     - 36.1
+     - 24.7
+   * - OCV of the capturing register's clock path
+     - 35.0
+     - 23.5
+   * - capturing register against the engine's mean, midway between early
+       and late
+     - 15.6 before
+     - 16.8 before
+   * - spine's mean against the engine's mean
+     - 15.2 before
+     - 20.8 before
+
+The two clock paths share the trunk, root and branch, but the timer gives
+an input delay's reference path no reconvergence credit, so their whole
+OCV, about 119 ps, counts against the window. The capturing registers'
+offset from the engine's mean is nearly the same at both corners, so it
+moves the window without narrowing it. What closed it was the data path:
+the top level repaired hold against the spine's mean, 20.8 ps earlier than
+the engine's at the fast corner, on global-route estimates, and left two
+hold buffers and a weak port buffer on the worst paths (203.5 ps at the
+slow corner against 57.8 at the fast one). The same endpoints had 45 to
+51 ps of hold in the flat run, so the per-endpoint sum of setup and hold
+slack was at least 44 ps.
+
+Release 2.1 makes three changes:
+
+- The spine's trees below the taps take the slice's SLVT buffers, gates and
+  clusters, and the balance aims the spine at the slices' mean register
+  latency that the view step writes, no longer at the middle of the
+  view's shortest and longest clock paths, which fell 27 ps short. The aim
+  is the spine's mean within 10 ps of the engine's at both corners, the
+  resolution of the balancing pads (16 ps) and the change between the
+  global-route estimate that the balance reads and the routed tree.
+- Each spine clock gate drives its cluster directly, so the enable that
+  ``dev_cpl_ready`` reaches is checked one gate delay ahead of its
+  registers' clock, not about 50 ps. No cycle figure or gate rule changes.
+- The top level's flow repairs the engine's data ports with 15 ps of setup
+  and 12 ps of hold beyond their budgets (``PORT_SETUP_MARGIN``,
+  ``PORT_HOLD_MARGIN``), set in the constraints after the tree. The margin
+  of 30 ps on every setup path is removed. The setup margin covers 10 ps
+  for the flat run and the spine's mean, about 5 ps before the engine's.
+  The hold margin keeps the top level's own sign-off, which counts from
+  the spine's mean, above zero where the sign-off's extraction reads up to
+  6 ps less hold than the flow's, and the flat run gains the 5 ps back.
+  Both references are met: the top level's sign-off times the ports from
+  the spine's mean and the flat run from the engine's.
+
+On release 2.1's layouts every port input meets both checks in the flat
+run at 1.000 ns, but five device ingress endpoints keep less than the
+10 ps aimed at: the least is 2.5 ps of setup at ``dev_req_data[59]``,
+whose path holds one ``HB4xp67`` of 117 ps at the slow corner and 35 ps of
+hold at the fast one. The sign-off's extraction read that path 10 ps worse
+in setup than the flow's. A layout with ``HB3xp67`` and ``HB4xp67`` barred
+at the top level and 25 ps of setup margin gave every port input at least
+13.9 ps of both on the sign-off extraction, but its release runs failed
+the port-buffer rule at ``host_bisnp_ready``, whose buffer the router's
+repair had taken out (run record Release 2.1). Keeping the top level's port
+buffers from repair, as the slice does, is the next step.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Some slice interfaces meet logic in the spine before a register: the lanes'
+order and the request merge for ``hreq_*`` and ``dreq_*``, the flip
+sequencer for ``flip_cmd_*`` and ``flip_req_*``, the back-invalidate merge's
+counts for ``rsp_valid`` and ``bisnp_*``. There the spine takes more than
+40% of the period, so a slice that used its full 60% would pass its own
+sign-off and fail the engine (design review G4). Each interface's budget is
+therefore set from the spine's measured part at 1.000 ns, and at 850 MHz it
+is the larger of that and 470 ps. Synthesis maps the slice against 40% at
+every interface (``constraints/dcoh_slice_synth.sdc``) and the layout is
+repaired against the budgets. Synthesized against the budgets themselves,
+the netlist missed its own estimate of 1.000 ns by 28 ps, and the routed
+slice came to 55.08%, over the bound of 55%.
+
+The spine's part of a pin's worst path is the slice run's budget plus the
+slice run's setup slack less the flat run's, at the slow corner and
+1.000 ns (``make edge-budgets``, ``flow/edge_slacks.tcl`` and
+``scripts/edge_budgets.py``), which counts the spine's boundary registers'
+skew as well. The spine's part of a path with slack moves between layouts,
+since the top level's repair sizes such paths for area. Between two layouts
+with the same spine it moved by up to 94 ps (``hreq_valid``). The budgets
+are therefore set to split the flat run's slack on each interface evenly
+between the levels: the spine's largest part plus half of the flat slack,
+at most what the slice's own run can give, in steps of 10 ps. The check
+passes when no part exceeds its budget and both runs have positive slack,
+which is the same as the flat run's slack at each pin being no less than
+the slice run's. It fails on the bad case in ``tests/cases/edge_budgets``
+(``make edge-budgets-bad-fails``).
+
+.. list-table:: Slice budgets (ps)
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - 850 MHz
+     - spine's part, release 2.0
+     - spine's part, release 2.1
+   * - ``birsp_data``
+     - 530
+     - 530
+     - 209.4
+     - 274.4
+   * - ``birsp_valid``
+     - 460
+     - 470
+     - 278.4
+     - 318.7
+   * - ``bisnp_data``
+     - 650
+     - 650
+     - 518.0
+     - 500.7
+   * - ``bisnp_ready``
+     - 410
+     - 470
+     - 286.1
+     - 342.9
+   * - ``bisnp_valid``
+     - 530
+     - 530
+     - 425.8
+     - 391.9
+   * - ``dreq_credit``
+     - 570
+     - 570
+     - 431.3
+     - 348.4
+   * - ``dreq_data``
+     - 690
+     - 690
+     - 527.9
+     - 493.8
+   * - ``dreq_valid``
+     - 660
+     - 660
+     - 499.9
+     - 462.3
+   * - ``fatal``
+     - 600
+     - 600
+     - 395.9
+     - 386.1
+   * - ``flip_cmd_data``
+     - 740
+     - 740
+     - 624.9
+     - 657.8
+   * - ``flip_cmd_valid``
+     - 670
+     - 670
+     - 501.8
+     - 551.2
+   * - ``flip_done_data``
+     - 570
+     - 570
+     - 392.5
+     - 418.2
+   * - ``flip_done_valid``
+     - 510
+     - 510
+     - 323.3
+     - 316.9
+   * - ``flip_req_data``
+     - 620
+     - 620
+     - 497.7
+     - 459.2
+   * - ``flip_req_ready``
+     - 490
+     - 490
+     - 407.4
+     - 413.6
+   * - ``flip_req_valid``
+     - 570
+     - 570
+     - 456.7
+     - 471.5
+   * - ``hreq_credit``
+     - 560
+     - 560
+     - 413.8
+     - 497.8
+   * - ``hreq_data``
+     - 740
+     - 740
+     - 573.6
+     - 595.4
+   * - ``hreq_valid``
+     - 680
+     - 680
+     - 443.3
+     - 545.9
+   * - ``ord_data``
+     - 570
+     - 570
+     - 432.0
+     - 385.0
+   * - ``ord_ready``
+     - 400
+     - 470
+     - 283.5
+     - 303.1
+   * - ``ord_valid``
+     - 610
+     - 610
+     - 403.4
+     - 486.4
+   * - ``rsp_data``
+     - 670
+     - 670
+     - 583.3
+     - 567.3
+   * - ``rsp_ready``
+     - 410
+     - 470
+     - 299.2
+     - 296.3
+   * - ``rsp_valid``
+     - 590
+     - 590
+     - 481.4
+     - 515.4
+
+Release 2.0's parts are those of its slice run at 400 ps. Release 2.1's
+come from ``make edge-budgets`` on the release layouts (run record Release
+2.1), where every interface's spine part is at least 62.2 ps inside its
+budget.
 Functional ECO
 --------------
 

@@ -685,9 +685,12 @@ their pin edge at the top.
        first set at 2.0% and 1.0%, and moved after the routed slice
        measured 0.40% (run record Top-level static drop)
    * - slice port budgets
-     - 470 ps outside the slice, 30 ps hold at the inputs
+     - 40% of the period outside the slice, or the spine's measured part
+       where longer (400 to 740 ps at 1.000 ns), 30 ps hold at the inputs
      - 40% of the period for a short wire between a slice register and a
-       spine register; hold by useful skew up to 10 ps beyond the slices'
+       spine register, and each interface with spine logic before its
+       register set from that logic (Physical design, section Slice
+       budgets); hold by useful skew up to 10 ps beyond the slices'
        spread, and by the top level's hold buffers beyond that
 
 The slice index puts the memory port in bit 1, which is bit 1 of the

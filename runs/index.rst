@@ -314,7 +314,46 @@ decided something are beside this file.
      - sign-off ``drc`` passed
      - 54.96% of 25,290.5 um2
      - Release 2.0
+   * - release 2.1 layouts 1 to 5 (spine trees, balance, port margins,
+       slice budgets), flow extraction
+     - both
+     - GDS; layout 5 through the slices' release runs, which failed the
+       utilization goal (55.075%)
+     - flat at 1.000 ns -7.0, then +7.7 to +19.9 at the ports
+     - 0 from layout 2 on
+     - flat +4.9 to +7.8
+     - not read
+     - not read
+     - slice 55.08% for layout 5
+     - Release 2.1
+   * - release 2.1, layout 7 from a clean clone, release runs of the four
+       configurations and the own checks
+     - both
+     - GDS, SIGNOFF PASS in all four release runs, every own check
+     - slice +143.7 / +51.3, top +124.0 / +6.6, flat +127.5 / +2.5
+     - 0
+     - slice +7.7, top +7.6, flat +7.6
+     - not read
+     - sign-off ``drc`` passed
+     - 54.92% of 25,290.5 um2
+     - Release 2.1
+   * - release 2.1, layout 9 (hold buffers to ``HB2xp67`` at the top level,
+       port setup margin 25 ps), top level's release runs
+     - top
+     - GDS, ``electrical`` failed in both top-level release runs
+       (``host_bisnp_ready`` without a port buffer)
+     - top +23.0 at 1 GHz, flat +18.8 at 1.000 ns
+     - 0
+     - top +5.6
+     - not read
+     - not read
+     -
+     - Release 2.1
 
+The CI of commit 9b752c5 (release 2.1's flow, constraints and checks) ran
+from a clean clone with an empty ``build/`` and an empty ``HOME`` in 10.6
+minutes while a sign-off run shared the machine: 32 steps passed and none
+failed.
 The CI of commit 05beb24 (release 2.0's record) ran from a clean clone
 with an empty ``build/`` and an empty ``HOME`` in 9.8 minutes: 31 steps
 passed and none failed.

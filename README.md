@@ -12,7 +12,7 @@ grades, 850 MHz and 1 GHz, from the same layouts.
 
 ![The routed engine: cells coloured by unit, SRAMs and clock trees](runs/engine_units.png)
 
-The routed engine of release 2.0, drawn by `make readme-picture`. Cells
+The routed engine of release 2.1, drawn by `make readme-picture`. Cells
 are coloured by the unit in their instance name, and the lookup pipeline
 includes S1 and the write buffer. Synthesis names most gates without their
 hierarchy, so each of these takes the unit of most of its neighbours. The
@@ -21,19 +21,22 @@ levels down to the last buffers and clock gates, and the thick line is the
 trunk from the clock pin at the lower-left corner with the H-tree to the
 slice taps. The power grid, fillers and tap cells are not drawn.
 
-**Release 2.0 is commit 457865f.** Both levels are built once with the main
+**Release 2.1 is commit 3fe8fbf.** Both levels are built once with the main
 clock at 1.000 ns, in release 1.2's slice outline and engine die and with
 its engine ports, and are signed off by four configurations: `dcoh_slice`
 and `dcoh` at 850 MHz, `dcoh_slice_1ghz` and `dcoh_1ghz` at 1 GHz
-(Physical design, section Speed grade). The tracker's wake for a request
-that waits for a flip request slot now comes from a register (design
-review E1). All four configurations give SIGNOFF PASS in their release runs
-on the layouts built from a clean clone, and every own check passes at
-850 MHz. **The 1 GHz grade is not signed off:** the flat run across both
-levels misses 1.000 ns by 3.6 ps at 10 device ingress endpoints, after
-three attempts (`runs/speed_grade.rst`, `tb/pending`). The record is
-`runs/release_2_0.rst`.
+(Physical design, section Speed grade). **Both grades are signed off:** all
+four configurations give SIGNOFF PASS in their release runs on the layouts
+built from a clean clone, and every own check passes at both periods,
+among them the flat run across both levels at 1.000 ns. Release 2.1 opens
+the device ingress window that release 2.0 missed by 3.6 ps: the spine's
+clock trees follow the slices' across corners, the engine's ports are
+repaired against the budgets that the flat run counts, and each slice
+interface's outside budget is set from the spine's measured part (design
+review G4). The record is `runs/release_2_1.rst`.
 
+Release 2.0 is commit 457865f (record `runs/release_2_0.rst`), signed off
+at 850 MHz only, and builds from its commit.
 Release 1.2 is commit 5afd593 (record `runs/release_1_2.rst`). At that
 commit `rtl/` and `tb/` hold release 1.1's RTL and testbench, and release
 1.2's change is `eco/rtl.patch` with its test in `eco/tb.patch`, which
@@ -50,60 +53,57 @@ RTL freeze: the RTL of commit eb125cb was frozen with the slice outline of
 ## Targets and results
 
 Figures come from the release runs of the four configurations and the own
-checks on the layouts that make built from a clean clone of commit 457865f
-(`runs/release_2_0.rst`, with release 1.2's figures beside them). SRAM
+checks on the layouts that make built from a clean clone of commit 3fe8fbf
+(`runs/release_2_1.rst`, with release 2.0's figures beside them). SRAM
 timing and power rest on a typical-only model and the specification's
 power estimates, so every figure that involves the SRAMs is an estimate.
 The figures that do not depend on the period are given once.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +131.0 ps worst slack, no failing endpoint | `make flat-timing` |
-| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | **-3.6 ps at 10 endpoints** (device ingress from `dev_req_data`, `dev_cpl_ready`): not met | `make flat-timing-1ghz` |
-| hold, flat across both levels | met, also at the fast corner | +7.4 ps worst at both grades; slice edges +19.7 ps and more; ring segments +72.4 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
-| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +140.2 / +7.4 ps, top +136.7 / +0.1 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
-| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +44.4 / +7.4 ps, top +12.2 / +0.1 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
+| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +127.5 ps worst slack, no failing endpoint | `make flat-timing` |
+| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | +2.5 ps worst slack (device ingress), no failing endpoint | `make flat-timing-1ghz` |
+| port inputs at 1 GHz, flat, setup / hold | met; 10 ps aimed at | device ingress 2.5 / 15.1 ps, `dev_cpl_ready` 13.5 / 28.5 ps, memory readies 4.7 / 28.5 ps, host inputs 36.5 / 33.7 ps | `make port-clocks` |
+| hold, flat across both levels | met, also at the fast corner | +7.6 ps worst at both grades; slice edges +29.3 ps and more; ring segments +89.3 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
+| slice budgets true to the engine | spine's part within each interface's budget | every interface, at least 62.2 ps inside | `make edge-budgets` |
+| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +143.7 / +7.7 ps, top +124.0 / +7.6 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
+| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +51.3 / +7.7 ps, top +6.6 / +7.6 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
 | throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload` |
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
 | read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles | same, `+test=latency` |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
-| slice utilization | 54% | 54.96% of 25,290.5 um2 | `make slice-utilization` |
+| slice utilization | 54% | 54.92% of 25,290.5 um2 | `make slice-utilization` |
 | channels between slices | at most 12 um | 11.88 um | `make channel-widths` |
-| insertion delay from the corner pin | at most 600 ps | 559.5 ps slow, 404.3 ps fast | `make clock-figures` |
-| skew | at most 100 ps | 47.4 ps slow, 42.9 ps fast | same |
-| arrival spread across slice taps | at most 25 ps at both corners | 6.0 ps slow, 4.9 ps fast | same |
-| hold buffers | at most 10% of cell area per level | slice 2.86%, top 2.46% | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | 4.6% of the engine | `make slvt-share` |
-| cells, macros | about 224,000, 40 | 368,920 after routing, 40 macros; synthesized slice 34,032, spine 20,184 | `make count-cells`, sign-off `size` |
-| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.816%, VSS 0.946% (slice 0.371% and 0.356%, top 0.446% and 0.590%) | sign-off `ir`, `make ir-drop-sum` |
-| static IR drop at 1 GHz power | the same | VDD 0.952%, VSS 1.102% (slice 0.435% and 0.419%, top 0.517% and 0.684%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
-| power (estimate) | | engine 261.54 mW at 850 MHz, 305.78 mW at 1 GHz; slice 31.77 and 37.16 mW | sign-off `power` |
+| insertion delay from the corner pin | at most 600 ps | 561.0 ps slow, 403.3 ps fast | `make clock-figures` |
+| skew | at most 100 ps | 44.6 ps slow, 33.3 ps fast | same |
+| arrival spread across slice taps | at most 25 ps at both corners | 9.1 ps slow, 8.7 ps fast | same |
+| hold buffers | at most 10% of cell area per level | slice 2.92%, top 2.44% | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | 6.9% of the engine | `make slvt-share` |
+| cells, macros | about 224,000, 40 | 370,114 after routing, 40 macros; synthesized slice 34,032, spine 20,184 | `make count-cells`, sign-off `size` |
+| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.903%, VSS 0.897% (slice 0.334% and 0.350%, top 0.569% and 0.547%) | sign-off `ir`, `make ir-drop-sum` |
+| static IR drop at 1 GHz power | the same | VDD 1.051%, VSS 1.047% (slice 0.393% and 0.411%, top 0.658% and 0.635%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
+| power (estimate) | | engine 262.07 mW at 850 MHz, 306.40 mW at 1 GHz; slice 31.78 and 37.17 mW | sign-off `power` |
 
 ## Status
 
-Signed off at 850 MHz by the sign-off command in its release runs of
-`dcoh_slice` and `dcoh` (function, equivalence, crossings, timing at every
-corner and mode, electrical, clocks, routing, power grid and static drop,
-DRC on the deck's windows, LVS of the wiring, levels, goals and record) and
-by every own check. The 1 GHz configurations `dcoh_slice_1ghz` and
-`dcoh_1ghz` also give SIGNOFF PASS in their release runs, and every own
-check passes at 1 GHz but the flat run, which misses by 3.6 ps at the
-device ingress (`tb/pending`). The device fabric's 640 ps input delay
-leaves 360 ps at 1.000 ns for the wire from the top-edge pins and for the
-hold that the same path needs at the fast corner, where it has 0.1 ps; run
-record Speed grade gives the three attempts and what would close it.
+Signed off at 850 MHz and at 1 GHz by the sign-off command in the release
+runs of all four configurations (function, equivalence, crossings, timing
+at every corner and mode, electrical, clocks, routing, power grid and
+static drop, DRC on the deck's windows, LVS of the wiring, levels, goals
+and record) and by every own check at both periods. The flat run meets
+1.000 ns with 2.5 ps at the device ingress: the 10 ps aimed at on every
+port input is reached at all but five endpoints (four device ingress slots
+and `mem1_req_ready`), and run record Release 2.1 gives the layout that
+reached it and why it is not the release.
 
 Also open: design review E2 (each flip start wakes every request that
-waits for any slot; no test covers it) and G4 (some spine paths at the
-slice edge take more than 40% of the period, so a slice change that used
-its full budget there must be judged by the flat run), in
-`doc/design_review.rst`. Mutants that no test catches are listed with their
-reasons in `doc/bench.rst`, and both draws meet their bars. ASAP7 has no
-LVS deck with devices; the sign-off command traces metal and vias to the
-cell pins only. Figures that involve the SRAMs rest on their typical-only
-model and are estimates.
+waits for any slot; no test covers it), in `doc/design_review.rst`. Mutants
+that no test catches are listed with their reasons in `doc/bench.rst`, and
+both draws meet their bars. ASAP7 has no LVS deck with devices; the
+sign-off command traces metal and vias to the cell pins only. Figures that
+involve the SRAMs rest on their typical-only model and are estimates.
 
 ## Building and testing
 
@@ -131,7 +131,8 @@ eco-picture`, `make wake-path`, `make cell-classes`, `make route-slice`,
 `make views-slice`, `make final-top`, `make handoff` (the views for chip
 integration, checked against the routed layouts and the engine's LEF against
 release 1.2's), `make flat-timing`, `make flat-timing-1ghz`, `make
-slack-groups`, `make clock-figures`, `make pictures`, `make readme-picture`,
+slack-groups`, `make clock-figures`, `make port-clocks`, `make
+edge-budgets`, `make pictures`, `make readme-picture`,
 and `make model` (the protocol models, outside CI).
 
 The project needs the machine's tools: OpenROAD-flow-scripts with the ASAP7
