@@ -73,7 +73,8 @@ kept under ``tests/cases/``. The commands of the simulator are in ``tools/``.
        SRAM power at 1 GHz
      - as for ``ir-drop-sum``
    * - ``engine-lef-check``
-     - ``scripts/compare_lef.py`` on release 1.2's abstract of the engine
+     - ``scripts/compare_lef.py``
+     - release 1.2's abstract of the engine
        (``tests/cases/engine_lef/release_1_2.lef``) and the one that
        ``make views-top`` writes
      - size, class, every pin in the same order, and each pin's direction,
