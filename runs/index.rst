@@ -350,6 +350,9 @@ decided something are beside this file.
      -
      - Release 2.1
 
+The CI of commit c493a7d (release 2.1's record) ran from a clean clone
+with an empty ``build/`` and an empty ``HOME`` in 9.4 minutes: 32 steps
+passed and none failed.
 The CI of commit 9b752c5 (release 2.1's flow, constraints and checks) ran
 from a clean clone with an empty ``build/`` and an empty ``HOME`` in 10.6
 minutes while a sign-off run shared the machine: 32 steps passed and none
