@@ -51,7 +51,7 @@ def read_lefs(paths):
                     current = ("site", words[1])
                 elif words[0] == "MACRO":
                     current = ("macro", words[1])
-                    masters[words[1]] = {"size": None, "class": "", "signals": 0}
+                    masters[words[1]] = {"size": None, "class": "", "signals": 0, "pins": {}}
                 elif current is None:
                     continue
                 elif words[0] == "SIZE" and pin is None:
@@ -65,8 +65,11 @@ def read_lefs(paths):
                 elif current[0] == "macro" and words[0] == "PIN":
                     pin = words[1]
                     masters[current[1]]["signals"] += 1
-                elif pin is not None and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-                    masters[current[1]]["signals"] -= 1
+                    masters[current[1]]["pins"][pin] = {"direction": "", "use": "SIGNAL"}
+                elif pin is not None and words[0] in ("DIRECTION", "USE"):
+                    masters[current[1]]["pins"][pin][words[0].lower()] = words[1]
+                    if words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                        masters[current[1]]["signals"] -= 1
                 elif words[0] == "END" and len(words) == 2:
                     if words[1] == pin:
                         pin = None
@@ -103,7 +106,70 @@ def section(lines, name):
     return statements
 
 
-def read_def(path, masters, sites):
+def read_nets(lines):
+    start = next((index for index, line in enumerate(lines) if line.startswith("NETS ")), None)
+    if start is None:
+        raise ReadError("no NETS section")
+    declared = int(lines[start].split()[1])
+    nets = {}
+    count = 0
+    state = "between"
+    for number in range(start + 1, len(lines)):
+        line = lines[number]
+        if line.startswith("END NETS"):
+            break
+
+        # routing and other net options are skipped up to the end of the statement
+        if state == "options" and ";" not in line:
+            continue
+        words = iter(line.split())
+        try:
+            for word in words:
+                if state == "options":
+                    if word == ";":
+                        state = "between"
+                elif state == "between":
+                    if word != "-":
+                        raise ReadError(f"NETS line {number + 1}: '{word}' where a net should start")
+                    connections = nets.setdefault(next(words).replace("\\", ""), [])
+                    count += 1
+                    state = "connections"
+                elif word == "(":
+                    instance, pin = next(words).replace("\\", ""), next(words)
+                    closing = next(words)
+                    if closing == "+" and next(words) == "SYNTHESIZED":
+                        closing = next(words)
+                    if closing != ")":
+                        raise ReadError(f"NETS line {number + 1}: cannot read the connection of {instance} {pin}")
+                    connections.append((instance, pin))
+                elif word == "+":
+                    state = "options"
+                elif word == ";":
+                    state = "between"
+                else:
+                    raise ReadError(f"NETS line {number + 1}: cannot read '{word}'")
+        except StopIteration:
+            raise ReadError(f"NETS line {number + 1}: a net name or connection runs over the line")
+    else:
+        raise ReadError("the NETS section has no end")
+    if state != "between":
+        raise ReadError("the last net of the NETS section has no end")
+    if count != declared:
+        raise ReadError(f"NETS declares {declared} entries and holds {count}")
+    return nets
+
+
+def read_ports(lines):
+    ports = {}
+    for words in section(lines, "PINS"):
+        if words[0] != "-" or len(words) < 2:
+            raise ReadError(f"cannot read the pin '{' '.join(words)[:80]}'")
+        direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else ""
+        ports[words[1].replace("\\", "")] = direction
+    return ports
+
+
+def read_def(path, masters, sites, connections=False):
     if not os.path.isfile(path):
         raise ReadError(f"{path} does not exist")
     with open(path) as handle:
@@ -144,7 +210,11 @@ def read_def(path, masters, sites):
         components.append((name, master, place))
     die = tuple(value / units for value in die)
     rows = [tuple(value / units for value in row) for row in rows]
-    return {"die": die, "rows": rows, "components": components}
+    design = {"die": die, "rows": rows, "components": components}
+    if connections:
+        design["ports"] = read_ports(lines)
+        design["nets"] = read_nets(lines)
+    return design
 
 
 def area(master):
