@@ -2,7 +2,8 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails edge-budgets-bad-fails
+.PHONY: ci cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails edge-budgets-bad-fails \
+	spare-cells spare-cells-bad-fails
 
 # Checks run on every landing, in three lanes side by side within 15 cores: the function
 # runs of both levels, and the flow through global placement with the checks on its results.
@@ -10,7 +11,8 @@ CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early
 	place-top check-floorplan-top early-top early-top-1ghz xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
 	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
 	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
-	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails edge-budgets-bad-fails
+	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails edge-budgets-bad-fails \
+	spare-cells-bad-fails
 
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp
@@ -25,7 +27,7 @@ ci:
 SIGNOFF_BUILD = route-slice views-slice final-top views-top
 SIGNOFF_LANES = "JOBS=7 run-signoff-dcoh_slice run-signoff-dcoh" "JOBS=7 run-signoff-dcoh_slice_1ghz run-signoff-dcoh_1ghz"
 SIGNOFF_CHECKS = flat-timing flat-timing-1ghz clock-figures scan-shift-top slice-utilization channel-widths hold-buffer-share \
-	slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check edge-budgets
+	slvt-share count-cells ir-drop-sum ir-drop-sum-1ghz xcheck engine-lef-check edge-budgets spare-cells
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_BUILD)
@@ -83,6 +85,26 @@ edge-budgets-bad-fails:
 	awk '/^FAIL u_/ { print; next } /FAIL/ && !/^FAIL/ { print $$1, "FAIL" }' build/checks/edge_budgets_bad.txt \
 	  | diff - tests/cases/edge_budgets/expected.txt
 	@echo "the slice budget check fails on the bad case as expected"
+
+# Spare-cell islands of both routed levels. Both levels are checked even when the first fails.
+spare-cells:
+	mkdir -p build/checks
+	status=0; \
+	  python3 scripts/spare_cells.py --level slice --distance 20 --def $(SLICE_DEF) > build/checks/spare_cells.txt || status=1; \
+	  python3 scripts/spare_cells.py --level top --distance 50 --def $(TOP_DEF) --lef $(SLICE_LEF) \
+	  >> build/checks/spare_cells.txt || status=1; \
+	  cat build/checks/spare_cells.txt; exit $$status
+
+# The spare-cell check on a made-up slice: the good layout must pass, and bad.sed's spare
+# input on a logic net, spare output on a net and xor2 spare out of reach must each be reported.
+spare-cells-bad-fails:
+	mkdir -p build/checks/spare_cells
+	python3 scripts/spare_cells.py --level slice --distance 20 --def tests/cases/spare_cells/good.def
+	sed -f tests/cases/spare_cells/bad.sed tests/cases/spare_cells/good.def > build/checks/spare_cells/bad.def
+	python3 scripts/spare_cells.py --level slice --distance 20 --def build/checks/spare_cells/bad.def \
+	  > build/checks/spare_cells/bad.txt || test $$? -eq 1
+	grep FAIL build/checks/spare_cells/bad.txt | diff - tests/cases/spare_cells/expected.txt
+	@echo "the spare-cell check passes on the good case and fails on the bad one as expected"
 
 xcheck-bad-fails:
 	! $(MAKE) --no-print-directory xcheck-bad

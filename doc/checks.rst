@@ -90,6 +90,14 @@ kept under ``tests/cases/``. The commands of the simulator are in ``tools/``.
        plus the slice run's slack less the flat run's) is within the
        interface's budget, both runs have positive slack, and no pin is
        timed in the flat run alone
+   * - ``spare-cells``
+     - ``scripts/spare_cells.py`` on each level
+     - ``build/flow/slice/final/dcoh_slice.def`` (``SLICE_DEF``), and
+       ``build/flow/top/final/dcoh.def`` (``TOP_DEF``) with the slice's LEF
+     - every island is complete, every spare input is driven by a tie cell,
+       no spare output drives a net, every standard cell has a spare of each
+       kind within 20 um in the slice and 50 um at the top level, and spares
+       are at least 1% of the level's standard cells
    * - ``check-views``
      - ``scripts/check_views.py``, after a layout session for each corner
        that times the routed slice's clock insertion without derates
@@ -147,6 +155,11 @@ on its bad input and prints the expected line.
      - ``tests/cases/edge_budgets/``: one bus whose spine part exceeds its
        budget by 20 ps, one pin that only the flat run times and one
        negative flat slack, each of which must be reported
+   * - ``spare-cells-bad-fails``
+     - ``tests/cases/spare_cells/bad.sed`` on a copy of ``good.def``, a
+       made-up slice with one island: a spare input on a logic net, a spare
+       output on a net and the xor2 spare moved 22 um out of the island,
+       each of which must be reported. ``good.def`` itself must pass.
    * - ``check-views-bad-fails``
      - the sed scripts in ``tests/cases/views_bad/`` on copies of the
        views: a taller slice, a slice pin left out and one moved to M3, a
@@ -266,6 +279,55 @@ supply net into its ``report.json``, as an item ``drop/NET`` of the check
 fails when a report, its ``ir`` check or a rail's figure is missing, or when
 the two reports name different rails. The split of 0.6% to the slice and
 2.4% to the top is judged by the sign-off command at each level.
+
+Spare cells
+-----------
+
+Each level has islands of spare cells for later metal-only changes. Island
+NN holds the tie cell ``spare_iNN_tielo`` (``TIELOx1_ASAP7_75t_L``) and
+the spares ``spare_iNN_KIND_K`` below, all of them LVT. A spare is known by
+its name and must have its kind's master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - per island
+   * - ``inv``
+     - ``INVx2``
+     - 2
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - 1 each
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+   * - ``dff``
+     - ``SDFHx1`` (``D``, ``SI``, ``SE`` and ``CLK`` tied)
+     - 1
+
+Every signal input of a spare must be on a net whose only driver is a tie
+cell (``TIELO`` or ``TIEHI``), and a spare output must be on no net or alone
+on its net. Pin directions come from the LEFs. Reach is measured from the
+centre of every standard cell to the centre of the nearest spare of each
+kind, with width and height exchanged for orientations turned a quarter.
+Spares and their tie cells, taps, fill and decap cells, SRAMs and slices are
+not counted as standard cells, and the share is the spares over the rest.
+The script prints, for each kind, the spares, the islands that hold it, the
+cells out of reach and the farthest cell, then a verdict on names, islands,
+inputs, outputs, reach and share. A level without spares fails. The routed
+layouts built before the islands were added fail at both levels with
+``no spares``.
 
 Results at placement
 --------------------
