@@ -106,11 +106,11 @@ include tools/xcheck.mk
 include tools/flat.mk
 
 
-# cells of the routed levels by the step that added them, for runs/cell_count.rst
+# cell area and count of the routed levels by the step that added them, for runs/cell_count.rst
 cell-classes:
 	mkdir -p build/checks
-	python3 scripts/cell_classes.py --synth build/flow/slice/synth/dcoh_slice.v \
-	  --routed build/flow/slice/final/dcoh_slice.v --title "dcoh_slice, one slice" > build/checks/cell_classes.rst
-	python3 scripts/cell_classes.py --synth build/flow/top/synth/dcoh.v \
-	  --routed build/flow/top/final/dcoh.v --title "dcoh, spine cells" >> build/checks/cell_classes.rst
+	python3 scripts/cell_classes.py --synth $(SLICE)/synth/dcoh_slice.v --def $(SLICE_DEF) \
+	  --title "dcoh_slice, one slice" > build/checks/cell_classes.rst
+	python3 scripts/cell_classes.py --synth $(TOP)/synth/dcoh.v --def $(TOP_DEF) --lef $(SLICE_LEF) \
+	  --title "dcoh, spine cells" >> build/checks/cell_classes.rst
 	cat build/checks/cell_classes.rst
