@@ -87,12 +87,13 @@ edge-budgets-bad-fails:
 	@echo "the slice budget check fails on the bad case as expected"
 
 # Spare-cell islands of both routed levels. Both levels are checked even when the first fails.
+# The top level's trunk buffers stand in the channels between slices, where no logic is.
 spare-cells:
 	mkdir -p build/checks
 	status=0; \
 	  python3 scripts/spare_cells.py --level slice --distance 20 --def $(SLICE_DEF) > build/checks/spare_cells.txt || status=1; \
 	  python3 scripts/spare_cells.py --level top --distance 50 --def $(TOP_DEF) --lef $(SLICE_LEF) \
-	  >> build/checks/spare_cells.txt || status=1; \
+	  --exempt 'clk_trunk_[0-9]+$$' >> build/checks/spare_cells.txt || status=1; \
 	  cat build/checks/spare_cells.txt; exit $$status
 
 # The spare-cell check on a made-up slice: the good layout must pass, and bad.sed's spare

@@ -52,7 +52,7 @@ $(SLICE)/def/2_floorplan.def: $(SLICE)/floorplan.sum
 	$(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(call save_stage,$(SLICE_RESULTS),$(stage),$(SLICE)/def)$(newline))
 
 # slice placement through global placement, with the chains stitched
-$(SLICE)/place.sum: $(SLICE)/def/2_floorplan.def flow/slice/config.mk flow/scan_stitch.tcl FORCE
+$(SLICE)/place.sum: $(SLICE)/def/2_floorplan.def flow/slice/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/place_post.tcl FORCE
 	$(checksum)
 
 $(SLICE)/def/3_3_place_gp.def: $(SLICE)/place.sum
@@ -128,7 +128,8 @@ $(TOP)/synth/dcoh.v: $(TOP)/synth.sum
 
 # top floorplan and placement of the spine, with the eight slices as macros
 TOP_INPUTS := $(TOP)/synth/dcoh.v constraints/dcoh.sdc $(SLICE_VIEWS) flow/top/config.mk flow/top/columns.tcl \
-	flow/top/pins.tcl flow/top/macros.tcl flow/taps.tcl flow/top/grid.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
+	flow/top/pins.tcl flow/top/macros.tcl flow/taps.tcl flow/top/grid.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+	flow/spares.tcl flow/place_post.tcl
 
 $(TOP)/place.sum: $(TOP_INPUTS) FORCE
 	$(checksum)

@@ -285,6 +285,8 @@ def chain_check(design, targets, report, block_pins):
         return None
 
     scan_cells = {name for name, component in design.components.items() if component["master"].startswith("SDF")}
+    # spare flops join a chain only once an ECO clocks them
+    scan_cells -= {name for name in scan_cells if name.startswith("spare_") and clock_port(name) is None}
 
     def scan_steps(net, depth=0):
         """The next scan inputs on a net, through buffers that lead only to one."""

@@ -355,6 +355,11 @@ def read_netlist(path, outputs_of):
 # chains of one level: order, clocks, scan enables and coverage
 def trace_level(netlist, tracer, faults, label=""):
     scan_flops = {name for name, master in netlist.masters.items() if master.startswith("SDF")}
+
+    # A spare flop stays off the chains until an ECO clocks it.
+    idle_spares = {name for name in scan_flops if name.startswith("spare_")
+                   and tracer.root(tracer.connection(name, "CLK"), through_gates=True)[0] not in CHAIN_CLOCKS}
+    scan_flops -= idle_spares
     if not scan_flops:
         faults.append(f"{label}the netlist has no scan flops")
     for chain in range(len(CHAIN_CLOCKS)):

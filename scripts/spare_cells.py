@@ -20,7 +20,7 @@ SPARES = {
     "oai21": ("OAI21x1_ASAP7_75t_L", 1),
     "aoi22": ("AOI22x1_ASAP7_75t_L", 1),
     "xor2": ("XOR2x1_ASAP7_75t_L", 1),
-    "dff": ("SDFHx1_ASAP7_75t_L", 1),
+    "dff": ("SDFHx1_ASAP7_75t_R", 1),
 }
 KIND_OF_MASTER = {master: name for name, (master, _) in SPARES.items()}
 TIE_MASTER = "TIELOx1_ASAP7_75t_L"
@@ -192,7 +192,12 @@ def check(args):
     faults += found
     inputs, outputs, found = connection_faults(design, masters, spares)
     faults += found
-    table, found = reach_table(cells, spares, args.distance)
+    # Cells that no logic ECO would touch, such as a clock trunk's buffers in a channel, may
+    # be named; they are printed and left out of the reach alone.
+    exempt = [cell for cell in cells if args.exempt and re.match(args.exempt, cell[2])]
+    for cell in exempt:
+        print(f"{label} outside the reach check: {cell[2]} at ({cell[0]:.1f}, {cell[1]:.1f})")
+    table, found = reach_table([cell for cell in cells if cell not in exempt], spares, args.distance)
     faults += found
     share = 100.0 * len(spares) / len(cells) if cells else 0.0
     if share < args.min_share:
@@ -238,6 +243,7 @@ def main():
     parser.add_argument("--level", required=True, help="level name for the report (slice, top)")
     parser.add_argument("--distance", type=float, required=True, help="reach of every kind from every cell, um")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the slice's for the top")
+    parser.add_argument("--exempt", help="regular expression of cells left out of the reach check")
     parser.add_argument("--min-share", type=float, default=1.0, help="spare cells over standard cells, percent")
     args = parser.parse_args()
     try:

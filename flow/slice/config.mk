@@ -41,7 +41,13 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_post.tcl
+
+# spare-cell islands for metal-only ECOs
+export SPARE_DISTANCE = 20
+export SPARE_DENSE_DISTANCE = 17
+export SPARE_DENSE_UNITS = u_tracker u_flip u_s1 u_lookup u_write_buffer
+export SPARE_PLACE_MARGIN = 3
 
 # Placement repair. Slews and loads are repaired with margin, since the routed wires of
 # the first routed slice came out longer than the estimates (593 ps on a 320 ps limit).

@@ -34,3 +34,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# spare flops, free for the tree builder until now
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}

@@ -16,10 +16,12 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dcoh_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/dcoh_slice_fast.lib
-# The platform bars every *xp* cell. The hold buffers HB1xp67 to HB4xp67 are freed, as in
-# the slice, for the paths across a slice edge that skew alone leaves short of hold.
+# The platform bars every *xp* cell. The hold buffers HB1xp67 and HB2xp67 are freed for the
+# paths across a slice edge that skew alone leaves short of hold. HB3xp67 and HB4xp67 stay
+# barred: one HB4xp67 took 117 ps at the slow corner on a device ingress path that needed
+# about 15 ps more hold at the fast one, and left it 2.5 ps of setup.
 override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* N*xp*_ASAP7* \
-	O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
+	O*xp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* DFFHQx4* DFFLQx4* ICG* HB3xp67* HB4xp67*
 
 # floorplan: two rows of four slices about the spine
 export DIE_AREA = 0 0 695.682 364.77
@@ -41,7 +43,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_post.tcl
+
+# spare-cell islands for metal-only ECOs
+export SPARE_DISTANCE = 50
+export SPARE_DENSE_DISTANCE = 30
+export SPARE_DENSE_UNITS = u_ingress u_bi_merge u_rsp_merge u_mem0_merge u_mem1_merge u_spine_regs
+export SPARE_PLACE_MARGIN = 5
 
 # placement repair
 export TNS_END_PERCENT = 100
@@ -57,11 +65,11 @@ export LEVEL_SDC = $(SDC_FILE)
 # The engine's ports are repaired with margins beyond their budgets, which the post-tree
 # hook gives the constraints. The flow and the top level's sign-off count the budgets from
 # the spine's mean clock arrival, the flat run from the engine's, which came about 5 ps
-# later at both corners. Setup gets 10 ps for the flat run and 5 for that offset. Hold gets
-# 12 ps, since the sign-off's extraction read up to 6 ps less hold than the flow's, and the
-# top level's own sign-off must keep the rest, while the flat run gains the 5 ps back.
-export PORT_SETUP_MARGIN = 15
-export PORT_HOLD_MARGIN = 12
+# later at both corners. On the device ingress the sign-off's extraction read up to 10 ps
+# less setup than the flow's and about as much hold. Setup gets 10 ps for the flat run, 5
+# for the offset and 10 for the extraction, and hold 10 ps, which the flat run keeps.
+export PORT_SETUP_MARGIN = 25
+export PORT_HOLD_MARGIN = 10
 
 # Trunk and H-tree on M6 and M7. Their buffers are SLVT, because the trunk and the H-tree
 # take over half of the insertion budget. The trunk has a buffer every 260 um or less.

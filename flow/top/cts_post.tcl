@@ -40,5 +40,22 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "port buffer again: [$bterm getName]"
 }
+
+# The routed design's hold repair took a port's buffer away, so every input's own buffer
+# is kept from here on, as in the slice.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} continue
+  set pins [$outer getITerms]
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    set_dont_touch [[[lindex $pins 0] getInst] getName]
+  }
+}
 global_connect
 detailed_placement
+
+# spare flops, free for the tree builder until now
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_dff_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}

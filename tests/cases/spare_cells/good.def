@@ -27,7 +27,7 @@ COMPONENTS 25 ;
     - spare_i00_oai21_0 OAI21x1_ASAP7_75t_L + PLACED ( 22140 1620 ) N ;
     - spare_i00_aoi22_0 AOI22x1_ASAP7_75t_L + PLACED ( 22572 1620 ) N ;
     - spare_i00_xor2_0 XOR2x1_ASAP7_75t_L + PLACED ( 23112 1620 ) N ;
-    - spare_i00_dff_0 SDFHx1_ASAP7_75t_L + PLACED ( 23760 1620 ) N ;
+    - spare_i00_dff_0 SDFHx1_ASAP7_75t_R + PLACED ( 23760 1620 ) N ;
     - u_in INVx1_ASAP7_75t_R + PLACED ( 6480 1080 ) N ;
     - u_gate0 NAND2xp5_ASAP7_75t_R + PLACED ( 11880 1890 ) FS ;
     - u_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 28080 1080 ) N ;
