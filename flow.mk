@@ -1,5 +1,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/slice.mk
 
 FLOW_BUILD := build/flow
 SLICE := $(FLOW_BUILD)/slice
@@ -69,7 +70,8 @@ $(SLICE)/timing.rpt: $(SLICE)/def/3_3_place_gp.def flow/report_placed.tcl
 
 # slice clock tree, with timing repaired against port budgets that follow the tree
 SLICE_CTS_INPUTS := $(SLICE)/def/3_3_place_gp.def flow/slice/config.mk flow/slice/cts_pre.tcl \
-	flow/clock_gates.tcl flow/slice/cts_post.tcl flow/cts_sram.tcl constraints/dcoh_slice.sdc
+	flow/clock_gates.tcl flow/slice/cts_post.tcl flow/cts_sram.tcl constraints/dcoh_slice.sdc \
+	$(SLICE_TOOL_FILES)
 
 $(SLICE)/cts.sum: $(SLICE_CTS_INPUTS) FORCE
 	$(checksum)
@@ -82,7 +84,7 @@ $(SLICE)/def/4_cts.def: $(SLICE)/cts.sum
 cts-slice: $(SLICE)/def/4_cts.def
 
 # slice routing, fill, the final database and its GDS
-$(SLICE)/route.sum: $(SLICE)/def/4_cts.def FORCE
+$(SLICE)/route.sum: $(SLICE)/def/4_cts.def flow/slice/route_pre.tcl $(SLICE_TOOL_FILES) FORCE
 	$(checksum)
 
 $(SLICE)/final/dcoh_slice.def: $(SLICE)/route.sum
@@ -115,6 +117,20 @@ $(SLICE_VIEWS) &: $(SLICE)/views.sum
 	  VIEWS_DIR=$(abspath $(SLICE)/views) RUN_SCRIPT=$(abspath flow/slice/views.tcl) RUN_LOG_NAME_STEM=views_$(corner))$(newline))
 
 views-slice: $(SLICE_VIEWS)
+
+# The routed slice's own setup slack at each data pin at 1.000 ns, against its budgets. The
+# top level's tree hook keeps at least as much on the spine's paths from the slice's outputs.
+SLICE_EDGES := $(SLICE)/views/dcoh_slice_edges.txt
+
+$(SLICE)/edges.sum: $(SLICE)/final/dcoh_slice.def constraints/dcoh_slice_1ghz_func.sdc constraints/dcoh_slice.sdc \
+	flow/edge_slacks.tcl FORCE
+	$(checksum)
+
+$(SLICE_EDGES): $(SLICE)/edges.sum
+	mkdir -p $(@D)
+	EDGE_LEVEL=slice EDGE_OUT=$@ EDGE_SDC=constraints/dcoh_slice_1ghz_func.sdc FLAT_LIBS="$$($(call flat_libs,slow))" \
+	  SLICE_NETLIST=$(SLICE)/final/dcoh_slice.v SLICE_SPEF=$(SLICE)/final/dcoh_slice.spef \
+	  $(call layout_script,flow/edge_slacks.tcl,$(SLICE)/views/edges.log)
 
 # top synthesis, with the slice as a black box
 synth-top: $(TOP)/synth/dcoh.v

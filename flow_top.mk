@@ -11,7 +11,7 @@ top_layout = $(call layout,flow/top/config.mk,$(TOP)/orfs,$(1) NUM_CORES=$(TOP_N
 # resizing, detailed placement and the clock trees
 TOP_CTS_INPUTS := $(TOP)/def/3_3_place_gp.def $(SLICE_VIEWS) constraints/dcoh.sdc flow/top/config.mk \
 	flow/top/cts_pre.tcl flow/clock_gates.tcl flow/top/htree.tcl flow/top/skew.tcl flow/top/cts_post.tcl flow/top/balance.tcl \
-	flow/top/clock_report.tcl $(TOP_TOOL_FILES)
+	flow/top/clock_report.tcl $(SLICE_EDGES) $(TOP_TOOL_FILES)
 
 $(TOP)/cts.sum: $(TOP_CTS_INPUTS) FORCE
 	$(checksum)

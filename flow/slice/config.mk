@@ -47,7 +47,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_post.tcl
 export SPARE_DISTANCE = 20
 export SPARE_DENSE_DISTANCE = 17
 export SPARE_DENSE_UNITS = u_tracker u_flip u_s1 u_lookup u_write_buffer
-export SPARE_PLACE_MARGIN = 3
+export SPARE_PLACE_MARGIN = 1
 
 # Placement repair. Slews and loads are repaired with margin, since the routed wires of
 # the first routed slice came out longer than the estimates (593 ps on a 320 ps limit).
@@ -70,6 +70,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slice/route_pre.tcl
 
 # The slice keeps 8 ps of hold margin, since its paths read a few picoseconds worse in
 # flat timing than alone.

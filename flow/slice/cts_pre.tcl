@@ -2,6 +2,11 @@
 set_wire_rc -clock -layer M5
 set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
 
+# settings of the layout tool itself, where the make include names a file of them
+if {[info exists ::env(SLICE_LAYOUT_SETTINGS)]} {
+  source $::env(SLICE_LAYOUT_SETTINGS)
+}
+
 source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
 
 # The SRAMs leave the clock net while the tree is built, or the builder gives them a

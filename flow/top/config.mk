@@ -7,6 +7,7 @@ export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/top/synth/dcoh.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dcoh.sdc
 export CONSTRAINTS = $(SDC_FILE)
 export SLICE_VIEWS = $(PROJECT_ROOT)/build/flow/slice/views
+export SLICE_EDGES = $(SLICE_VIEWS)/dcoh_slice_edges.txt
 
 # cells and corners
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -7,6 +7,21 @@ set_dont_touch [dict keys $::skew_groups]
 set ::clock_tree_built 1
 set port_margin [dict create setup $::env(PORT_SETUP_MARGIN) hold $::env(PORT_HOLD_MARGIN)]
 source $::env(LEVEL_SDC)
+
+# The slice signs off against an outside budget for each interface, and its own slack at
+# a pin is what the spine may not take. A path from a slice output gets that much less
+# time, and 10 ps more for the sign-off's extraction.
+set edges [open $::env(SLICE_EDGES)]
+foreach line [split [read $edges] "\n"] {
+  if {[llength $line] != 4} continue
+  lassign $line owner direction pin slack
+  if {$direction ne "output" || $slack eq "none" || $slack <= 0} continue
+  set pins [get_pins -quiet u_slice*/$pin]
+  if {[llength $pins]} {
+    set_max_delay [expr {$clk_period - $slack - 10}] -through $pins
+  }
+}
+close $edges
 set ::clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
 source $hooks/clock_report.tcl
 
