@@ -88,11 +88,14 @@ edge-budgets-bad-fails:
 
 # Spare-cell islands of both routed levels. Both levels are checked even when the first fails.
 # The top level's trunk buffers stand in the channels between slices, where no logic is.
+SPARE_SLICE_UNITS = u_tracker u_flip u_s1 u_lookup u_write_buffer u_lanes u_ord u_rsp u_biq u_regs
+SPARE_TOP_UNITS = u_ingress u_bi_merge u_rsp_merge u_mem0_merge u_mem1_merge u_spine_regs u_flip_seq
 spare-cells:
 	mkdir -p build/checks
 	status=0; \
-	  python3 scripts/spare_cells.py --level slice --distance 20 --def $(SLICE_DEF) > build/checks/spare_cells.txt || status=1; \
-	  python3 scripts/spare_cells.py --level top --distance 50 --def $(TOP_DEF) --lef $(SLICE_LEF) \
+	  python3 scripts/spare_cells.py --level slice --distance 20 --def $(SLICE_DEF) $(addprefix --unit ,$(SPARE_SLICE_UNITS)) \
+	  > build/checks/spare_cells.txt || status=1; \
+	  python3 scripts/spare_cells.py --level top --distance 50 --def $(TOP_DEF) --lef $(SLICE_LEF) $(addprefix --unit ,$(SPARE_TOP_UNITS)) \
 	  --exempt 'clk_trunk_[0-9]+$$' >> build/checks/spare_cells.txt || status=1; \
 	  cat build/checks/spare_cells.txt; exit $$status
 

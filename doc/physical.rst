@@ -1601,6 +1601,133 @@ the router took the new cones in whole: the slowest path now runs from
 six new gate levels into ``u_tracker.state[30]``. The slice's sign-off
 setup slack went from 75.5 to 26.5 ps (design review E1).
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix can be made in the metal
+and via layers alone. The cells stand in islands. Each island has the gates
+that ECO logic is mapped to, a scan flop and one tie cell shared by the
+island:
+
+.. list-table:: Contents of one island
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per island
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - ``and2``, ``or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+   * - ``aoi21``, ``oai21``, ``aoi22``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``
+     - 1 each
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``, the registers' own scan flop
+     - 1
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+An island takes 1.68 um2. Its cells are named ``spare_iNN_KIND_K`` and its
+tie cell ``spare_iNN_tielo``, which drives the net ``spare_iNN_lo``. Every
+input of every spare is on that net, the flop's ``D``, ``SI``, ``SE`` and
+``CLK`` included, and every output is left open. A constant 1 costs one of
+the island's inverters.
+
+Sizing
+~~~~~~
+
+The mix and the count follow what late fixes have needed here. Release
+1.2's Q1 fix (section Functional ECO) was made as a base-layer ECO: 491
+gates of the patched synthesis, 445 of them AO and OA gates, 132 cells the
+router added to join them, and 383 repair buffers and inverters, 813 of
+them within 20 um of one point beside the tracker. No flop was added. The
+same change mapped by hand onto island gates is about 26 two-way selects,
+two eight-input ORs and one gate for the new target bit, some 70 spare
+cells spread over the tracker. This estimate was made from the patch and
+was not run through an ECO. Design review E2's fix, to wake one waiter per
+start and the oldest, needs an order of the waiters: an age matrix of 276
+flops and about 1,700 two-input gates, or a queue of waiting entries in
+about 96 flops and 460 to 750 gates. Neither fits in spare cells, so E2
+waits for a release with new base layers. Waking the lowest waiting index
+instead, which is not the oldest, is about 90 two-input gates and would fit
+in the tracker's islands.
+
+Spares therefore serve fixes of tens of gates, such as a missed term, an
+inverted enable or a register added to a path, and at least 1% of each
+level's placed standard cells are spares. Every standard cell has an
+island within 20 um in the slice and within 50 um in the spine, and the
+cells of the tracker, the flip unit and the lookup pipeline within 17 um,
+those of the ingress, the merges and the ring controller within 30 um.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` runs after global placement, once the scan chains are
+stitched (``POST_GLOBAL_PLACE_TCL``). It lays islands on a square raster
+whose pitch covers the reach, drops the points with no cell in reach, moves
+a point that falls in a macro's halo to the halo's nearest edge, and then
+adds an island at each cell, taken in row order, that is still out of
+reach, first for all cells and then for the busy units at their shorter
+reach. The raster is laid 1 um inside the reach in the slice and 5 um in
+the spine, since repair and legalization still move cells. Detailed
+placement then legalizes the islands with the rest.
+
+The gates and tie cells are marked dont_touch when they are created, and
+the tie nets too, so repair neither sizes, buffers nor removes them. The
+flop is left free until the clock tree is built, because the tree builder
+stops at a dont_touch register, and is marked in the tree hook. Its clock
+pin is on a tie net, so it is no sink of any tree and no clock check sees
+it, and the chain checks (``scripts/scan_shift.py``,
+``scripts/check_floorplan.py``) leave out a spare flop that no clock
+reaches. Filler cells close the rows around the islands as around any
+other cell.
+
+``make spare-cells`` checks both routed levels: the islands' contents and
+names, that every spare input is on a tie net and no spare output drives
+anything, the reach of each kind from every standard cell, and the share.
+The top level's three trunk buffers between the rows of slices stand in
+channels with no logic and are left out of the reach.
+
+Using spares
+~~~~~~~~~~~~
+
+A metal-only ECO starts from the routed database of the level that
+changes (``6_1_fill``), as the functional ECO's stage does. The patched
+logic is mapped onto island kinds by hand or by synthesis limited to
+them, and a scripted stage removes the fillers, takes each chosen spare's
+inputs off its tie net, connects them and its output to the patched nets,
+and reroutes only the touched nets (incremental global route, the wires of
+each touched net destroyed, detailed route), then lays the fillers again.
+No cell is added, removed, moved or resized, so the wells, diffusion,
+gates, contacts, implants and the cells' own M1 stay, and the changed
+masks are V1 and M2 upward, to M5 in the slice and M7 at the top level.
+The sign-off's ``frozen`` check then compares every instance's cell and
+place with the start database, with the ECO's rewired nets listed. A slice
+ECO changes all eight slice instances, which share one layout.
+
+A spare flop that is used gets its ``CLK`` from the nearest leaf net of
+its clock, which adds one sink to that leaf, and the ``clock_tree`` item
+of ``frozen`` must list it. It joins its stripe's scan chain by breaking
+one ``QN`` to ``SI`` link between neighbours of the same clock, and its
+``SE`` goes to the scan enable net. The chain stays ahead of its lockup
+latch, and its inversion changes, which ``make scan-shift`` follows.
+
 Checks
 ------
 

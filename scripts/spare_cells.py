@@ -203,6 +203,19 @@ def check(args):
     if share < args.min_share:
         faults.append(("share", f"{share:.2f}% spare cells, at least {args.min_share:g}%"))
 
+    # islands within reach of each named unit's cells, for the record
+    for unit in args.unit:
+        members = [cell for cell in cells if cell[2].startswith(unit + ".")]
+        centres = defaultdict(list)
+        for island, _, _, point in spares.values():
+            centres[island].append(point)
+        near = 0
+        for points in centres.values():
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            near += reach(members, [(x, y, "")], args.distance)[0] < len(members)
+        print(f"{label} unit {unit}: {counted(len(members), 'cell')}, {counted(near, 'island')} within {args.distance:g} um")
+
     # table by kind
     print(f"{label}: {args.def_file}, {counted(islands, 'island')}, {counted(len(ties), 'tie cell')}, "
           f"reach {args.distance:g} um")
@@ -243,6 +256,7 @@ def main():
     parser.add_argument("--level", required=True, help="level name for the report (slice, top)")
     parser.add_argument("--distance", type=float, required=True, help="reach of every kind from every cell, um")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the slice's for the top")
+    parser.add_argument("--unit", action="append", default=[], help="unit prefix whose islands in reach are counted")
     parser.add_argument("--exempt", help="regular expression of cells left out of the reach check")
     parser.add_argument("--min-share", type=float, default=1.0, help="spare cells over standard cells, percent")
     args = parser.parse_args()
