@@ -131,4 +131,5 @@ foreach island $islands {
   $low setDoNotTouch 1
   incr count
 }
-puts "spares: $count islands, [expr {$count * 14}] gates and $count tie cells"
+global_connect
+puts "spares: $count islands of [expr {[llength $island_cells] / 3}] kinds, [expr {$count * 14}] spare cells and $count tie cells"

@@ -58,6 +58,8 @@ TEXT = 0xe8e8e8
 CLOCK = 0xffffff
 
 SKIPPED_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE_ISLAND = re.compile(r"^spare_i(\d+)_")
+SPARE_FRAME = 0xffff00
 BUFFER = re.compile(r"^(BUF|CKINV|INV)")
 CLOCK_CELL = re.compile(r"^(BUF|CKINV|INV|ICG)")
 
@@ -298,9 +300,14 @@ def fill_level(cell, layers, def_path, units, lefs, dbu, gap, blocks=(), clock_p
     # cells, merged by unit across the gaps between them
     regions = collections.defaultdict(db.Region)
     counts = collections.Counter()
+    islands = collections.defaultdict(db.Box)
     for name, (macro, x, y, orient) in drawn.items():
         box = placed_box(sizes[macro], x, y, orient, dbu)
-        if classes.get(macro) == "BLOCK":
+        island = SPARE_ISLAND.match(name)
+        if island:
+            islands[island.group(1)] += box
+            counts["spare cells"] += 1
+        elif classes.get(macro) == "BLOCK":
             cell.shapes(layers["SRAM"]).insert(box)
             counts["SRAM"] += 1
         elif name in buffers:
@@ -311,6 +318,11 @@ def fill_level(cell, layers, def_path, units, lefs, dbu, gap, blocks=(), clock_p
             counts[unit[name]] += 1
     for name, region in regions.items():
         cell.shapes(layers[name]).insert(region.sized(gap).merged())
+
+    # spare islands, grown so that they show at the picture's scale
+    for box in islands.values():
+        cell.shapes(layers["spare islands"]).insert(box.enlarged(int(round(1.5 / dbu)), int(round(1.5 / dbu))))
+    counts["spare islands"] = len(islands)
 
     # clock wires down to the last buffers and the clock gates
     tree = tree_nets(components, clock, buffers, loads, classes)
@@ -376,6 +388,7 @@ def main():
     styles["SRAM"] = (MACRO_FILL, MACRO_FRAME, 1)
     styles["clock tree"] = (CLOCK, CLOCK, 1)
     styles["clock trunk and H-tree"] = (CLOCK, CLOCK, 4)
+    styles["spare islands"] = (BACKGROUND, SPARE_FRAME, 2)
     styles["outline"] = (OUTLINE, OUTLINE, 1)
     styles["text"] = (TEXT, TEXT, 1)
     layers = {name: layout.layer(number, 0) for number, name in enumerate(styles, start=1)}
@@ -408,7 +421,7 @@ def main():
         trans = instance_trans(sizes[macro], x, y, orient, layout.dbu).to_dtype(layout.dbu)
         edge = trans * db.DPoint(slice_die.center().x, slice_die.top - 2.5 * text_height)
         add_text(top, layers["text"], name, edge.x, edge.y - text_height / 2, text_height, layout.dbu, centred=True)
-    entries = list(COLOURS) + ["SRAM", "clock tree", "clock trunk and H-tree"]
+    entries = list(COLOURS) + ["SRAM", "spare islands", "clock tree", "clock trunk and H-tree"]
     legend_top = die.bottom - text_height * 2.5
     legend_height = add_legend(top, layers, entries, (die.left, legend_top), text_height, 6, die.width() / 6,
                                layout.dbu)
