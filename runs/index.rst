@@ -349,6 +349,42 @@ decided something are beside this file.
      - not read
      -
      - Release 2.1
+   * - release 2.2 first layout (69 spare islands in the slice, 50 in the
+       spine), flow extraction
+     - both
+     - GDS; slice utilization over its bound, ``edge-budgets`` failed at
+       ``rsp_data[64]`` and ``rsp_valid``
+     - flat +19.7 at 1.000 ns
+     - 0
+     - flat +7.3
+     - not read
+     - not read
+     - slice 55.33% of 25,290.5 um2
+     - Release 2.2
+   * - release 2.2 slice trials on the first layout's placement (hold
+       margin, hold padding, repair margins, slack for area, power
+       recovery), slice alone, flow extraction
+     - slice
+     - GDS, but power recovery at global route, which stopped
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - slice 54.89% to 55.36%
+     - Release 2.2
+   * - release 2.2, layouts from a clean clone of 9ce703a, release runs of
+       the four configurations and the own checks
+     - both
+     - GDS, SIGNOFF PASS in all four release runs with ``lock``, every own
+       check
+     - slice +142.3 / +44.9, top +147.9 / +29.4, flat +144.5 / +26.6
+     - 0
+     - slice +5.8, top +6.2, flat +5.8
+     - not read
+     - sign-off ``drc`` passed
+     - 54.86% of 25,290.5 um2
+     - Release 2.2
 
 The CI of commit c493a7d (release 2.1's record) ran from a clean clone
 with an empty ``build/`` and an empty ``HOME`` in 9.4 minutes: 32 steps
