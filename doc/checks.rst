@@ -285,8 +285,9 @@ Spare cells
 
 Each level has islands of spare cells for later metal-only changes. Island
 NN holds the tie cell ``spare_iNN_tielo`` (``TIELOx1_ASAP7_75t_L``) and
-the spares ``spare_iNN_KIND_K`` below, all of them LVT. A spare is known by
-its name and must have its kind's master.
+the spares ``spare_iNN_KIND_K`` below, all LVT but the flop, which is the
+registers' RVT scan flop. A spare is known by its name and must have its
+kind's master.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +314,7 @@ its name and must have its kind's master.
      - ``XOR2x1``
      - 1
    * - ``dff``
-     - ``SDFHx1`` (``D``, ``SI``, ``SE`` and ``CLK`` tied)
+     - ``SDFHx1_ASAP7_75t_R`` (``D``, ``SI``, ``SE`` and ``CLK`` tied)
      - 1
 
 Every signal input of a spare must be on a net whose only driver is a tie
@@ -325,7 +326,11 @@ Spares and their tie cells, taps, fill and decap cells, SRAMs and slices are
 not counted as standard cells, and the share is the spares over the rest.
 The script prints, for each kind, the spares, the islands that hold it, the
 cells out of reach and the farthest cell, then a verdict on names, islands,
-inputs, outputs, reach and share. A level without spares fails. The routed
+inputs, outputs, reach and share. With ``--unit`` it also counts the
+islands within reach of each named unit's cells, for the record, and
+``--exempt`` leaves cells that no logic ECO would touch out of the reach,
+each printed by name: the top level's three trunk buffers, which stand in
+the channels between the rows of slices. A level without spares fails. The routed
 layouts built before the islands were added fail at both levels with
 ``no spares``.
 
@@ -491,6 +496,55 @@ project's checks judge the views and the test of the finding.
 
 Results on the routed levels
 ----------------------------
+
+Release 2.2's own checks ran on the layouts that make built from a clean
+clone of commit 9ce703a (run record Release 2.2, with release 2.1's figures
+beside them). Every check passed at both periods.
+
+.. list-table:: Own checks on release 2.2's routed levels
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - pass at both corners in both modes at 1.176 ns, worst setup
+       +144.5 ps, hold +5.8 ps, slice edges +27.6 ps and ring segments
+       +88.0 ps at the fast corner, and the reset's path to the data ports
+       at most 982.7 ps
+   * - ``make flat-timing-1ghz``
+     - pass at both corners, worst setup +26.6 ps (device ingress), hold
+       +5.8 ps
+   * - ``make clock-figures``
+     - pass, insertion delay 568.9 ps, skew 52.0 ps and tap spread 7.7 ps
+       at the slow corner, 413.8, 42.8 and 7.3 ps at the fast one
+   * - ``make edge-budgets``
+     - pass, every interface's spine part at least 50.5 ps inside its
+       budget, both runs positive
+   * - ``make spare-cells``
+     - pass, slice 50 islands and 700 spares (1.70%), farthest cell
+       19.51 um from a spare of its kind; spine 48 islands and 672 spares
+       (2.20%), farthest 41.94 um
+   * - ``make slice-utilization``
+     - pass, 54.86%
+   * - ``make channel-widths``
+     - pass, 11.880 um
+   * - ``make hold-buffer-share``
+     - pass, slice 1.84%, top 2.52%
+   * - ``make slvt-share``
+     - pass, engine 8.7%
+   * - ``make count-cells``
+     - pass, 366,849 cells and 40 macros
+   * - ``make scan-shift-top`` on the routed netlists
+     - pass, nine chains, the spare flops left out
+   * - ``make ir-drop-sum``, ``make ir-drop-sum-1ghz``
+     - pass, at 850 MHz power VDD 0.911% and VSS 0.881%, at 1 GHz power
+       VDD 1.065% and VSS 1.035%
+   * - ``make xcheck``
+     - pass
+   * - ``make engine-lef-check``
+     - pass, 698 pins and 824 pin shapes equal to release 1.2's
+   * - ``make check-views`` (``make handoff``)
+     - pass, 26 checks, and the bad case fails as expected
 
 Release 2.1's own checks ran on the layouts that make built from a clean
 clone (run record Release 2.1, with release 2.0's figures beside them).

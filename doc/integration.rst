@@ -11,7 +11,7 @@ once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
 The engine is sold at two speed grades from the same views: 850 MHz and
-1 GHz. The sign-off state of release 2.1 is given in the README and in
+1 GHz. The sign-off state of release 2.2 is given in the README and in
 section Status.
 
 Hand-off views
@@ -521,10 +521,30 @@ section Register ring. To drain the engine, write ``CTRL.quiesce`` and
 wait for ``STATUS.idle``. A double error sets ``STATUS.fatal``, and only
 ``rst_n`` clears it.
 
+Spare cells
+-----------
+
+Both levels carry spare-cell islands for metal-only ECOs (Physical design,
+section Spare cells): 50 islands in the slice, so 400 in the engine's
+eight slices, and 48 in the spine, 448 in all. Each island holds two
+inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an AOI21, an
+OAI21, an AOI22, an XOR2 and a scan flop, with every input on the island's
+own tie-low cell and every output open. Their instance names begin with
+``spare_``. They are in the hand-off netlists and DEFs as ordinary cells
+with no function at the ports, the equivalence and structure checks pass
+with them, and they draw only leakage. A fix that uses them changes the
+metal and via layers from V1 upward and no base layer, in the engine's
+own layout, and the engine's LEF and timing views come out of the ECO's
+views step as for any release.
+
 Status
 ------
 
-Release 2.1 lays both levels out again from the RTL of release 2.0 (commit
+Release 2.2 lays both levels out again from the same RTL, with spare-cell
+islands in both levels (section Spare cells), and every port input meets
+its budget with 10 ps or more at both checks at 1 GHz. Its engine LEF
+equals release 1.2's, and its other views replace release 2.1's. Release
+2.1 laid both levels out again from the RTL of release 2.0 (commit
 63e1230), with the main clock at 1.000 ns, in release 1.2's slice outline
 and engine die. The engine's LEF equals release 1.2's (size, pins in order,
 directions and shapes, ``make engine-lef-check``), so either grade takes
@@ -545,6 +565,6 @@ the spine's measured part where longer (Physical design, section Slice
 budgets), so a slice built again to its hand-off constraints keeps the
 engine's timing.
 
-Releases 2.0 (commit 457865f), 1.2 (commit 5afd593), 1.1 (commit
+Releases 2.1 (commit 3fe8fbf), 2.0 (commit 457865f), 1.2 (commit 5afd593), 1.1 (commit
 afa8390) and 1.0 (commit e32684a) stay buildable from their commits, with
 their records in ``runs/``.

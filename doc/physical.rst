@@ -1206,7 +1206,10 @@ and the enable of a clock gate from ``dev_cpl_ready``, so release 2.0 was
 signed off at 850 MHz only. Release 2.1 opens these inputs at their cause
 (section Port inputs) and sets the slice's budgets from the spine's parts
 (section Slice budgets), and is signed off at both grades. Its figures are
-in the README and in run record Release 2.1.
+in run record Release 2.1. Release 2.2 keeps the ports' buffers from
+repair and takes every port input to 10 ps or more (section Port inputs),
+and holds the spine to the slice budgets in the top level's flow; its
+figures are in the README and in run record Release 2.2.
 
 Port inputs
 ~~~~~~~~~~~
@@ -1286,8 +1289,48 @@ in setup than the flow's. A layout with ``HB3xp67`` and ``HB4xp67`` barred
 at the top level and 25 ps of setup margin gave every port input at least
 13.9 ps of both on the sign-off extraction, but its release runs failed
 the port-buffer rule at ``host_bisnp_ready``, whose buffer the router's
-repair had taken out (run record Release 2.1). Keeping the top level's port
-buffers from repair, as the slice does, is the next step.
+repair had taken out (run record Release 2.1).
+
+Release 2.2 takes that layout's settings and keeps the ports' buffers:
+
+- ``HB3xp67`` and ``HB4xp67`` stay barred at the top level, so a hold fix
+  there adds at most an ``HB2xp67`` at a time and a path that needs 15 ps
+  gets about that, not 117.
+- The port margins are 25 ps of setup and 10 ps of hold. Setup keeps 10 ps
+  for the flat run, 5 ps for the spine's mean against the engine's and
+  10 ps for the difference between the flow's extraction and the
+  sign-off's that release 2.1's layouts showed on the device ingress.
+- After the tree, once every input has its own buffer again, each input's
+  buffer is marked dont_touch, as in the slice, so that neither repair at
+  global route nor the router's repair on the routed design can take it
+  out.
+
+On release 2.2's layouts the two extractions were compared end by end
+(run record Release 2.2): at each group's worst end they agree within
+1.3 ps, and on the device ingress the sign-off's reads at most 6.8 ps less
+setup and 4.3 ps less hold than the flow's, inside the margins. So the
+margins rest on a measured correlation with the extraction that signs off,
+and no ECO on the routed top level was needed. Every port input meets the
+10 ps aim at both checks:
+
+.. list-table:: Port inputs at 1.000 ns, flat run on the sign-off extraction (ps)
+   :header-rows: 1
+
+   * - group
+     - least setup slack, slow corner, 2.1 / 2.2
+     - least hold slack, fast corner, 2.1 / 2.2
+   * - device ingress
+     - 2.5 / 26.6
+     - 15.1 / 16.7
+   * - ``dev_cpl_ready``
+     - 13.5 / 40.1
+     - 28.5 / 16.2
+   * - memory readies
+     - 4.7 / 34.7
+     - 28.5 / 35.9
+   * - host inputs
+     - 36.5 / 87.5
+     - 33.7 / 32.2
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -1458,6 +1501,23 @@ Release 2.0's parts are those of its slice run at 400 ps. Release 2.1's
 come from ``make edge-budgets`` on the release layouts (run record Release
 2.1), where every interface's spine part is at least 62.2 ps inside its
 budget.
+
+Nothing in the top level's own constraints held the spine to these parts,
+and in the first layout of release 2.2 the top level's repair left a
+slow buffer (an ``HB1xp67`` of 86 ps) on the one ``rsp_data`` bit that
+reaches the back-invalidate merge's count: the spine took 691.7 ps against
+its 670. The flat run still had 107 ps there, but a slice that used its
+own slack at that pin would have missed. The view step therefore also
+writes the routed slice's own setup slack at each data pin at 1.000 ns
+(``dcoh_slice_edges.txt``, from ``flow/edge_slacks.tcl``), and the top
+level's tree hook gives every path from a slice output that much less
+time, and 10 ps more for the sign-off's extraction, with a
+``set_max_delay -through`` on the pin in all eight slices. The flow's
+repair then keeps the flat slack at each such pin above the slice's own,
+which is the check's condition. These exceptions are the flow's alone:
+the sign-off's constraints are the mode files, which hold none of them.
+On release 2.2's layouts every interface's spine part is at least
+50.5 ps inside its budget.
 Functional ECO
 --------------
 
@@ -1664,7 +1724,10 @@ was not run through an ECO. Design review E2's fix, to wake one waiter per
 start and the oldest, needs an order of the waiters: an age matrix of 276
 flops and about 1,700 two-input gates, or a queue of waiting entries in
 about 96 flops and 460 to 750 gates. Neither fits in spare cells, so E2
-waits for a release with new base layers. Waking the lowest waiting index
+waits for a release with new base layers. Any such fix must also wake the
+next waiter when the woken one does not take the freed slot, or the others
+can wait for a start that never comes. That case was found by reading the
+tracker's RTL and has not been run in the pipeline model. Waking the lowest waiting index
 instead, which is not the oldest, is about 90 two-input gates and would fit
 in the tracker's islands.
 
@@ -1703,6 +1766,56 @@ names, that every spare input is on a tie net and no spare output drives
 anything, the reach of each kind from every standard cell, and the share.
 The top level's three trunk buffers between the rows of slices stand in
 channels with no logic and are left out of the reach.
+
+Room in the slice
+~~~~~~~~~~~~~~~~~
+
+The slice keeps its outline, and its utilization must stay within 53% to
+55% with the spares, aiming at 54%. Release 2.1's slice stood at 54.92%,
+and the first layout with 69 islands at 55.33%. ``make cell-classes``
+gives the slice's cell area by the step that added it
+(``scripts/cell_classes.py``). Of release 2.1's 7,569.3 um2, registers took
+4,175.1, synthesized logic 2,414.4, the clock tree 314.7, repair buffers
+301.9, hold buffers 218.3, port buffers 36.9 and taps 97.8.
+
+The hold buffers were the part beyond need. The layout tool's hold repair
+pads ends that already meet its margin: at global route it put 1,530 hold
+buffers on the slice for 113 ends that missed, mostly scan shift paths
+that the tree had left a few picoseconds short of the 8 ps margin, and it
+padded to about 7 ps even with a margin of 4 ps. With padding limited to
+the ends that miss (``tools/slice_layout.tcl``), the hold buffers fell from
+release 2.1's 3,396 to 2,033 at the same 8 ps margin. Setup repair also gives slack
+beyond its margin back as area there, which took about 18 um2 more off.
+The island raster was laid 1 um inside the 20 um reach instead of 3 um,
+which took the slice from 69 islands to 50. These changes were judged one
+at a time on the first layout's placement (run record Release 2.2):
+
+.. list-table:: Slice utilization by change, on one placement
+   :header-rows: 1
+
+   * - layout
+     - utilization
+   * - first layout, 69 islands, hold margin 8 ps with padding
+     - 55.35%
+   * - hold margin 4 ps, with padding
+     - 55.26%
+   * - slew and load margins of repair 20% and 10% (from 30% and 20%)
+     - 55.36%
+   * - setup slack given back as area
+     - 55.28%
+   * - hold padding only at ends that miss, margin 8 ps
+     - 54.98%
+   * - the same, margin 3 ps
+     - 54.89%
+
+The margin stays 8 ps, since the sign-off read the slice's hold about 2 ps
+below the flow's on these layouts and the flat run reads the slice's paths
+as the slice does. Power recovery at global route stops in the stock flow
+with two corners loaded (``report_power`` wants one scene), and run in the
+tree hook it kept no move. Release 2.2's slice is at 54.86%, short of
+the 54% aimed at: the rest of the area is registers and synthesized logic
+(87%), which only a new synthesis of the RTL can change, and the clock
+tree, whose gate copies set the tree's skew and insertion.
 
 Using spares
 ~~~~~~~~~~~~

@@ -12,29 +12,33 @@ grades, 850 MHz and 1 GHz, from the same layouts.
 
 ![The routed engine: cells coloured by unit, SRAMs and clock trees](runs/engine_units.png)
 
-The routed engine of release 2.1, drawn by `make readme-picture`. Cells
+The routed engine of release 2.2, drawn by `make readme-picture`. Cells
 are coloured by the unit in their instance name, and the lookup pipeline
 includes S1 and the write buffer. Synthesis names most gates without their
 hierarchy, so each of these takes the unit of most of its neighbours. The
-grey blocks are the 40 SRAMs. Thin white lines are the clock nets of both
-levels down to the last buffers and clock gates, and the thick line is the
-trunk from the clock pin at the lower-left corner with the H-tree to the
-slice taps. The power grid, fillers and tap cells are not drawn.
+grey blocks are the 40 SRAMs, and the yellow frames are the spare-cell
+islands, drawn larger than they are. Thin white lines are the clock nets
+of both levels down to the last buffers and clock gates, and the thick
+line is the trunk from the clock pin at the lower-left corner with the
+H-tree to the slice taps. The power grid, fillers and tap cells are not
+drawn.
 
-**Release 2.1 is commit 3fe8fbf.** Both levels are built once with the main
+**Release 2.2 is commit 2318ae7.** Both levels are built once with the main
 clock at 1.000 ns, in release 1.2's slice outline and engine die and with
 its engine ports, and are signed off by four configurations: `dcoh_slice`
 and `dcoh` at 850 MHz, `dcoh_slice_1ghz` and `dcoh_1ghz` at 1 GHz
 (Physical design, section Speed grade). **Both grades are signed off:** all
-four configurations give SIGNOFF PASS in their release runs on the layouts
-built from a clean clone, and every own check passes at both periods,
-among them the flat run across both levels at 1.000 ns. Release 2.1 opens
-the device ingress window that release 2.0 missed by 3.6 ps: the spine's
-clock trees follow the slices' across corners, the engine's ports are
-repaired against the budgets that the flat run counts, and each slice
-interface's outside budget is set from the spine's measured part (design
-review G4). The record is `runs/release_2_1.rst`.
+four configurations give SIGNOFF PASS in their release runs, the lock
+included, on the layouts built from a clean clone, and every own check
+passes at both periods. Release 2.2 adds spare-cell islands to both levels
+for metal-only ECOs (50 in each slice and 48 in the spine, Physical design,
+section Spare cells), keeps the slice within its utilization bound with
+them by limiting hold padding, and takes every 1 GHz port input to 10 ps
+or more of setup and hold in the flat run. The record is
+`runs/release_2_2.rst`.
 
+Release 2.1 is commit 3fe8fbf (record `runs/release_2_1.rst`), signed off
+at both grades without spare cells, and builds from its commit.
 Release 2.0 is commit 457865f (record `runs/release_2_0.rst`), signed off
 at 850 MHz only, and builds from its commit.
 Release 1.2 is commit 5afd593 (record `runs/release_1_2.rst`). At that
@@ -53,57 +57,61 @@ RTL freeze: the RTL of commit eb125cb was frozen with the slice outline of
 ## Targets and results
 
 Figures come from the release runs of the four configurations and the own
-checks on the layouts that make built from a clean clone of commit 3fe8fbf
-(`runs/release_2_1.rst`, with release 2.0's figures beside them). SRAM
-timing and power rest on a typical-only model and the specification's
-power estimates, so every figure that involves the SRAMs is an estimate.
-The figures that do not depend on the period are given once.
+checks on the layouts that make built from a clean clone of commit 9ce703a,
+whose layout inputs release 2.2 keeps (`runs/release_2_2.rst`, with release
+2.1's figures beside them). SRAM timing and power rest on a typical-only
+model and the specification's power estimates, so every figure that
+involves the SRAMs is an estimate. The figures that do not depend on the
+period are given once.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +127.5 ps worst slack, no failing endpoint | `make flat-timing` |
-| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | +2.5 ps worst slack (device ingress), no failing endpoint | `make flat-timing-1ghz` |
-| port inputs at 1 GHz, flat, setup / hold | met; 10 ps aimed at | device ingress 2.5 / 15.1 ps, `dev_cpl_ready` 13.5 / 28.5 ps, memory readies 4.7 / 28.5 ps, host inputs 36.5 / 33.7 ps | `make port-clocks` |
-| hold, flat across both levels | met, also at the fast corner | +7.6 ps worst at both grades; slice edges +29.3 ps and more; ring segments +89.3 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
-| slice budgets true to the engine | spine's part within each interface's budget | every interface, at least 62.2 ps inside | `make edge-budgets` |
-| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +143.7 / +7.7 ps, top +124.0 / +7.6 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
-| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +51.3 / +7.7 ps, top +6.6 / +7.6 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
+| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +144.5 ps worst slack, no failing endpoint | `make flat-timing` |
+| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | +26.6 ps worst slack (device ingress), no failing endpoint | `make flat-timing-1ghz` |
+| port inputs at 1 GHz, flat, setup / hold | met; 10 ps aimed at | device ingress 26.6 / 16.7 ps, `dev_cpl_ready` 40.1 / 16.2 ps, memory readies 34.7 / 35.9 ps, host inputs 87.5 / 32.2 ps | `make port-clocks` |
+| hold, flat across both levels | met, also at the fast corner | +5.8 ps worst at both grades; slice edges +27.6 ps and more; ring segments +88.0 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
+| slice budgets true to the engine | spine's part within each interface's budget | every interface, at least 50.5 ps inside | `make edge-budgets` |
+| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +142.3 / +5.8 ps, top +147.9 / +6.2 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
+| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +44.9 / +5.8 ps, top +29.4 / +6.2 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
 | throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload` |
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
 | read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles | same, `+test=latency` |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
-| slice utilization | 54% | 54.92% of 25,290.5 um2 | `make slice-utilization` |
+| slice utilization | 54%, within 53% to 55% | 54.86% of 25,290.5 um2, spares included | `make slice-utilization` |
+| spare cells for metal-only ECOs | at least 1% of placed cells, every cell within about 20 um (slice) and 50 um (spine) of each kind | slice 50 islands, 700 spares (1.70%), farthest 19.5 um; spine 48 islands, 672 spares (2.20%), farthest 41.9 um | `make spare-cells` |
 | channels between slices | at most 12 um | 11.88 um | `make channel-widths` |
-| insertion delay from the corner pin | at most 600 ps | 561.0 ps slow, 403.3 ps fast | `make clock-figures` |
-| skew | at most 100 ps | 44.6 ps slow, 33.3 ps fast | same |
-| arrival spread across slice taps | at most 25 ps at both corners | 9.1 ps slow, 8.7 ps fast | same |
-| hold buffers | at most 10% of cell area per level | slice 2.92%, top 2.44% | `make hold-buffer-share` |
-| SLVT share | at most 35% of cells | 6.9% of the engine | `make slvt-share` |
-| cells, macros | about 224,000, 40 | 370,114 after routing, 40 macros; synthesized slice 34,032, spine 20,184 | `make count-cells`, sign-off `size` |
-| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.903%, VSS 0.897% (slice 0.334% and 0.350%, top 0.569% and 0.547%) | sign-off `ir`, `make ir-drop-sum` |
-| static IR drop at 1 GHz power | the same | VDD 1.051%, VSS 1.047% (slice 0.393% and 0.411%, top 0.658% and 0.635%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
-| power (estimate) | | engine 262.07 mW at 850 MHz, 306.40 mW at 1 GHz; slice 31.78 and 37.17 mW | sign-off `power` |
+| insertion delay from the corner pin | at most 600 ps | 568.9 ps slow, 413.8 ps fast | `make clock-figures` |
+| skew | at most 100 ps | 52.0 ps slow, 42.8 ps fast | same |
+| arrival spread across slice taps | at most 25 ps at both corners | 7.7 ps slow, 7.3 ps fast | same |
+| hold buffers | at most 10% of cell area per level | slice 1.84%, top 2.52% | `make hold-buffer-share` |
+| SLVT share | at most 35% of cells | 8.7% of the engine | `make slvt-share` |
+| cells, macros | about 224,000, 40 | 366,849 after routing, 40 macros; synthesized slice 34,032, spine 20,184 | `make count-cells`, sign-off `size` |
+| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.911%, VSS 0.881% (slice 0.337% and 0.354%, top 0.574% and 0.528%) | sign-off `ir`, `make ir-drop-sum` |
+| static IR drop at 1 GHz power | the same | VDD 1.065%, VSS 1.035% (slice 0.397% and 0.416%, top 0.668% and 0.619%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
+| power (estimate) | | engine 261.87 mW at 850 MHz, 306.16 mW at 1 GHz; slice 31.77 and 37.16 mW | sign-off `power` |
 
 ## Status
 
 Signed off at 850 MHz and at 1 GHz by the sign-off command in the release
-runs of all four configurations (function, equivalence, crossings, timing
-at every corner and mode, electrical, clocks, routing, power grid and
-static drop, DRC on the deck's windows, LVS of the wiring, levels, goals
-and record) and by every own check at both periods. The flat run meets
-1.000 ns with 2.5 ps at the device ingress: the 10 ps aimed at on every
-port input is reached at all but five endpoints (four device ingress slots
-and `mem1_req_ready`), and run record Release 2.1 gives the layout that
-reached it and why it is not the release.
+runs of all four configurations (lock, function, equivalence, crossings,
+timing at every corner and mode, electrical, clocks, routing, power grid
+and static drop, DRC on the deck's windows, LVS of the wiring, levels,
+goals and record) and by every own check at both periods. Every port input
+has 10 ps or more of setup and hold in the flat run at 1.000 ns (least
+16.2 ps). Both levels carry spare-cell islands for metal-only ECOs
+(Physical design, section Spare cells; integration notes, section Spare
+cells). The slice is at 54.86% with them, within its bound of 55% but not
+at the 54% aimed at (run record Release 2.2).
 
 Also open: design review E2 (each flip start wakes every request that
-waits for any slot; no test covers it), in `doc/design_review.rst`. Mutants
-that no test catches are listed with their reasons in `doc/bench.rst`, and
-both draws meet their bars. ASAP7 has no LVS deck with devices; the
-sign-off command traces metal and vias to the cell pins only. Figures that
-involve the SRAMs rest on their typical-only model and are estimates.
+waits for any slot; no test covers it), in `doc/design_review.rst`; its fix
+needs new base layers. Mutants that no test catches are listed with their
+reasons in `doc/bench.rst`, and both draws meet their bars. ASAP7 has no
+LVS deck with devices; the sign-off command traces metal and vias to the
+cell pins only. Figures that involve the SRAMs rest on their typical-only
+model and are estimates.
 
 ## Building and testing
 
