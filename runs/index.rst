@@ -386,6 +386,10 @@ decided something are beside this file.
      - 54.86% of 25,290.5 um2
      - Release 2.2
 
+The CI of commit 33dc31f (release 2.2's record and documents) ran from a
+clean clone with an empty ``build/`` and an empty ``HOME`` in 17.8 minutes:
+33 steps passed and none failed. The flow lane was the longest, with the
+top level's scan shift and its bad case taking 407 and 392 s.
 The CI of commit c493a7d (release 2.1's record) ran from a clean clone
 with an empty ``build/`` and an empty ``HOME`` in 9.4 minutes: 32 steps
 passed and none failed.
