@@ -1830,13 +1830,15 @@ each touched net destroyed, detailed route), then lays the fillers again.
 No cell is added, removed, moved or resized, so the wells, diffusion,
 gates, contacts, implants and the cells' own M1 stay, and the changed
 masks are V1 and M2 upward, to M5 in the slice and M7 at the top level.
-The sign-off's ``frozen`` check then compares every instance's cell and
-place with the start database, with the ECO's rewired nets listed. A slice
-ECO changes all eight slice instances, which share one layout.
+The ECO's sign-off configuration names the routed start database and the
+layers to keep in its ``[frozen]`` table (``start``, ``layers``), and the
+``frozen`` check then compares every instance's cell and place with the
+start database, fill included. A slice ECO changes all eight slice
+instances, which share one layout.
 
 A spare flop that is used gets its ``CLK`` from the nearest leaf net of
-its clock, which adds one sink to that leaf, and the ``clock_tree`` item
-of ``frozen`` must list it. It joins its stripe's scan chain by breaking
+its clock, which adds one sink to that leaf, so it must be listed under
+``except`` of ``[frozen]``. It joins its stripe's scan chain by breaking
 one ``QN`` to ``SI`` link between neighbours of the same clock, and its
 ``SE`` goes to the scan enable net. The chain stays ahead of its lockup
 latch, and its inversion changes, which ``make scan-shift`` follows.
