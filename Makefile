@@ -12,7 +12,7 @@ CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early
 	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
 	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
 	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails edge-budgets-bad-fails \
-	spare-cells-bad-fails
+	spare-cells-bad-fails handoff-sdc handoff-sdc-bad-fails
 
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp

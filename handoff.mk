@@ -1,7 +1,7 @@
 # Views of the engine and of its slice for chip integration, gathered into build/handoff from
 # the routed databases of both levels.
 
-.PHONY: handoff views-top check-views check-views-bad-fails engine-lef-check engine-lef-bad-fails
+.PHONY: handoff views-top check-views check-views-bad-fails engine-lef-check engine-lef-bad-fails handoff-sdc handoff-sdc-bad-fails
 
 HANDOFF := build/handoff
 CORNER_NAMES := slow typical fast
@@ -40,6 +40,11 @@ $(SLICE_EXTRACTION)/SS.spef $(SLICE_EXTRACTION)/FF.spef &: $(HANDOFF_SLICE)/fina
 $(TOP_EXTRACTION)/SS.spef $(TOP_EXTRACTION)/FF.spef &: $(HANDOFF_TOP)/final/dcoh.def
 	$(SIGNOFF) run signoff/dcoh.toml --only parasitics --out $(dir $(TOP_EXTRACTION)) -j $(JOBS)
 
+# the mode files of every sign-off configuration, both grades, and the bodies they source
+HANDOFF_CONFIGS := signoff/dcoh.toml signoff/dcoh_1ghz.toml signoff/dcoh_slice.toml signoff/dcoh_slice_1ghz.toml
+HANDOFF_SDC := dcoh.sdc dcoh_func.sdc dcoh_shift.sdc \
+	dcoh_slice.sdc dcoh_slice_func.sdc dcoh_slice_shift.sdc
+
 # hand-off file and its source
 HANDOFF_FILES := \
 	gds/dcoh.gds:$(HANDOFF_TOP)/final/dcoh.gds \
@@ -56,8 +61,7 @@ HANDOFF_FILES := \
 	spef/dcoh_slice_typical.spef:$(HANDOFF_SLICE)/final/dcoh_slice.spef \
 	spef/dcoh_slice_slow.spef:$(SLICE_EXTRACTION)/SS.spef \
 	spef/dcoh_slice_fast.spef:$(SLICE_EXTRACTION)/FF.spef \
-	$(foreach file,dcoh.sdc dcoh_func.sdc dcoh_shift.sdc dcoh_slice.sdc dcoh_slice_func.sdc dcoh_slice_shift.sdc,\
-	  sdc/$(file):constraints/$(file))
+	$(foreach file,$(HANDOFF_SDC),sdc/$(file):constraints/$(file))
 
 define handoff_copy
 $(HANDOFF)/$(1): $(2)
@@ -86,7 +90,9 @@ check_views = python3 scripts/check_views.py \
 	--slice-def $(1)/dcoh_slice.def --slice-lef $(1)/dcoh_slice.lef \
 	$(foreach corner,$(CORNER_NAMES),--slice-lib $(corner)=$(1)/dcoh_slice_$(corner).lib \
 	  --slice-clock $(corner)=$(HANDOFF)/check/slice_clock_$(corner).txt) \
-	--top-def $(1)/dcoh.def --top-lef $(1)/dcoh.lef $(foreach corner,$(CORNER_NAMES),--top-lib $(corner)=$(1)/dcoh_$(corner).lib)
+	--top-def $(1)/dcoh.def --top-lef $(1)/dcoh.lef $(foreach corner,$(CORNER_NAMES),--top-lib $(corner)=$(1)/dcoh_$(corner).lib) \
+	$(call check_sdc,$(HANDOFF)/sdc)
+check_sdc = --sdc-dir $(1) $(foreach config,$(HANDOFF_CONFIGS),--signoff $(config))
 
 VIEWS_GOOD := $(HANDOFF)/check/good
 VIEWS_BAD := $(HANDOFF)/check/bad
@@ -127,3 +133,21 @@ engine-lef-bad-fails:
 	python3 scripts/compare_lef.py $(ENGINE_LEF_REFERENCE) $(ENGINE_LEF_BAD)/dcoh.lef > $(ENGINE_LEF_BAD)/out.txt || test $$? -eq 1
 	diff $(ENGINE_LEF_BAD)/out.txt tests/cases/engine_lef/expected.txt
 	@echo "the engine's LEF comparison fails on the bad case as expected"
+
+# The constraints alone, which need no layout: the hand-off must hold every mode file that a
+# sign-off configuration reads, equal to its source. The bad case leaves out one grade's
+# mode file and edits a body.
+HANDOFF_SDC_BAD := build/checks/handoff_sdc_bad
+
+handoff-sdc: $(foreach file,$(HANDOFF_SDC),$(HANDOFF)/sdc/$(file))
+	python3 scripts/check_views.py $(call check_sdc,$(HANDOFF)/sdc)
+
+handoff-sdc-bad-fails:
+	rm -rf $(HANDOFF_SDC_BAD)
+	mkdir -p $(HANDOFF_SDC_BAD)/sdc
+	$(foreach file,$(filter-out $(file < tests/cases/handoff_sdc/missing.txt),$(HANDOFF_SDC)),\
+	  $(if $(wildcard tests/cases/handoff_sdc/$(file).sed),sed -f tests/cases/handoff_sdc/$(file).sed,cat) \
+	  constraints/$(file) > $(HANDOFF_SDC_BAD)/sdc/$(file)$(newline))
+	python3 scripts/check_views.py $(call check_sdc,$(HANDOFF_SDC_BAD)/sdc) > $(HANDOFF_SDC_BAD)/out.txt || test $$? -eq 1
+	sed -n 's/^FAIL \([^ ]*\):.*/\1/p' $(HANDOFF_SDC_BAD)/out.txt | diff - tests/cases/handoff_sdc/expected.txt
+	@echo "the hand-off's constraint check fails on the bad case as expected"

@@ -108,7 +108,16 @@ kept under ``tests/cases/``. The commands of the simulator are in ``tools/``.
        level's top routing layer blocked over the outline; every timing view
        has its corner's voltage and temperature and every signal pin; the
        slice's ``clk`` latency in each view is within 2 ps of the routed
-       slice's, earliest and latest
+       slice's, earliest and latest, and the constraints pass as in
+       ``handoff-sdc``
+   * - ``handoff-sdc``
+     - ``scripts/check_views.py`` with ``--sdc-dir`` and the four sign-off
+       configurations
+     - ``build/handoff/sdc/`` and ``signoff/dcoh.toml``,
+       ``dcoh_1ghz.toml``, ``dcoh_slice.toml`` and ``dcoh_slice_1ghz.toml``
+     - every mode file of each configuration, and every body that it
+       sources, is in the hand-off and equal to its source in
+       ``constraints/``
 
 The targets ``xcheck-bad`` and ``scan-shift-bad`` run those two checks on
 their bad inputs and must fail, which the Makefile's ``xcheck-bad-fails``
@@ -160,6 +169,10 @@ on its bad input and prints the expected line.
        made-up slice with one island: a spare input on a logic net, a spare
        output on a net and the xor2 spare moved 22 um out of the island,
        each of which must be reported. ``good.def`` itself must pass.
+   * - ``handoff-sdc-bad-fails``
+     - ``tests/cases/handoff_sdc/``: the hand-off's SDC files without the
+       1 GHz engine's mode file and with the slice's body edited by
+       ``dcoh_slice.sdc.sed``, each of which must be reported
    * - ``check-views-bad-fails``
      - the sed scripts in ``tests/cases/views_bad/`` on copies of the
        views: a taller slice, a slice pin left out and one moved to M3, a

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
+import tomllib
 
 # corner conditions of the kit's libraries
 CONDITIONS = {
@@ -311,6 +313,47 @@ def check_clock_latency(report, corner, liberty, clock_report):
                     f"{view:.1f} ps in the view, {routed:.1f} ps in the routed slice over {figures.get('sinks', '?')} sinks")
 
 
+# constraints of each sign-off configuration
+
+SOURCED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] ([\w.]+)\]", re.M)
+
+
+def mode_files(config, seen=None):
+    seen = seen if seen is not None else set()
+    if config in seen:
+        return []
+    seen.add(config)
+    with open(config, "rb") as file:
+        data = tomllib.load(file)
+    found = []
+    includes = data.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        found += mode_files(include, seen)
+    for mode in data.get("mode", []):
+        found += [(mode["name"], sdc) for sdc in mode.get("sdc", [])]
+    return found
+
+
+def check_constraints(report, handoff_dir, configs):
+    for config in configs:
+        name = os.path.splitext(os.path.basename(config))[0]
+        modes = mode_files(config)
+        report.item(f"sdc:{name}", bool(modes), f"{len(modes)} mode files in {config}")
+        for mode, source in modes:
+            files = [source]
+            while files:
+                path = files.pop()
+                copy = os.path.join(handoff_dir, os.path.basename(path))
+                key = f"sdc:{name}:{mode}:{os.path.basename(path)}"
+                if not os.path.isfile(copy):
+                    report.item(key, False, f"{path} is not in the hand-off")
+                    continue
+                text = open(path).read()
+                report.item(key, open(copy).read() == text,
+                            f"{copy} {'equals' if open(copy).read() == text else 'differs from'} {path}")
+                files += [os.path.join(os.path.dirname(path), body) for body in SOURCED.findall(text)]
+
+
 def pairs(values):
     found = {}
     for value in values or []:
@@ -321,16 +364,37 @@ def pairs(values):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--slice-def", required=True)
-    parser.add_argument("--slice-lef", required=True)
+    parser.add_argument("--slice-def")
+    parser.add_argument("--slice-lef")
     parser.add_argument("--slice-lib", action="append", help="CORNER=PATH")
     parser.add_argument("--slice-clock", action="append", help="CORNER=PATH")
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--top-lef", required=True)
+    parser.add_argument("--top-def")
+    parser.add_argument("--top-lef")
     parser.add_argument("--top-lib", action="append", help="CORNER=PATH")
+    parser.add_argument("--sdc-dir", help="the hand-off's SDC folder")
+    parser.add_argument("--signoff", action="append", help="a sign-off configuration whose mode files the hand-off holds")
     args = parser.parse_args()
+
+    # the views are checked together or not at all, and the constraints likewise
+    views = [args.slice_def, args.slice_lef, args.slice_lib, args.slice_clock, args.top_def, args.top_lef, args.top_lib]
+    if any(views) and not all(views):
+        parser.error("every view option is needed once one is given")
+    if bool(args.sdc_dir) != bool(args.signoff):
+        parser.error("--sdc-dir and --signoff go together")
+    if not any(views) and not args.sdc_dir:
+        parser.error("nothing to check")
     report = Report()
 
+    if all(views):
+        check_layouts(report, args)
+    if args.sdc_dir:
+        check_constraints(report, args.sdc_dir, args.signoff)
+
+    print(f"{report.checked} checks, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+def check_layouts(report, args):
     die, pins = read_def(args.slice_def)
     slice_lef = read_lef(args.slice_lef)
     check_abstract(report, "slice", slice_lef, die, pins)
@@ -350,13 +414,10 @@ def main():
     for corner, path in pairs(args.top_lib).items():
         check_timing_view(report, "top", corner, read_liberty(path), pins)
 
-    print(f"{report.checked} checks, {report.failed} failed")
-    return 1 if report.failed else 0
-
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, AttributeError, ValueError, IndexError) as error:
+    except (OSError, AttributeError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"check_views: an input cannot be read: {error}")
         sys.exit(2)
