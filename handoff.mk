@@ -42,8 +42,8 @@ $(TOP_EXTRACTION)/SS.spef $(TOP_EXTRACTION)/FF.spef &: $(HANDOFF_TOP)/final/dcoh
 
 # the mode files of every sign-off configuration, both grades, and the bodies they source
 HANDOFF_CONFIGS := signoff/dcoh.toml signoff/dcoh_1ghz.toml signoff/dcoh_slice.toml signoff/dcoh_slice_1ghz.toml
-HANDOFF_SDC := dcoh.sdc dcoh_func.sdc dcoh_shift.sdc \
-	dcoh_slice.sdc dcoh_slice_func.sdc dcoh_slice_shift.sdc
+HANDOFF_SDC := dcoh.sdc dcoh_func.sdc dcoh_1ghz_func.sdc dcoh_shift.sdc \
+	dcoh_slice.sdc dcoh_slice_func.sdc dcoh_slice_1ghz_func.sdc dcoh_slice_shift.sdc
 
 # hand-off file and its source
 HANDOFF_FILES := \

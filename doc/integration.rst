@@ -19,7 +19,8 @@ Hand-off views
 
 ``make handoff`` writes the files below into ``build/handoff/``, from the
 routed databases of both levels that the sign-off runs also read, and then
-runs the view check (``make check-views``, Project checks). It rebuilds any
+runs the view check (``make check-views``, Project checks), which also
+requires every mode file of the four sign-off configurations in ``sdc/``. It rebuilds any
 level whose inputs have changed. Every Liberty view is written in a layout
 session that has its corner alone, from the functional constraints without
 the port drivers, so that no driving cell is counted into the arcs of the
@@ -80,13 +81,21 @@ clock pins. The corners are SS at 0.63 V and 100 C (slow), TT at 0.70 V and
      - parasitics written by the sign-off command's extraction (OpenROAD)
      - slow, fast
      - ``signoff-top``, ``signoff-slice``
-   * - ``sdc/dcoh_func.sdc``, ``sdc/dcoh_shift.sdc``
-     - constraints of the engine
-     - ``func``, ``shift``
+   * - ``sdc/dcoh_func.sdc``, ``sdc/dcoh_1ghz_func.sdc``
+     - functional constraints of the engine at 850 MHz and at 1 GHz
+     - ``func``
      - ``handoff``
-   * - ``sdc/dcoh_slice_func.sdc``, ``sdc/dcoh_slice_shift.sdc``
-     - constraints of the slice
-     - ``func``, ``shift``
+   * - ``sdc/dcoh_shift.sdc``
+     - scan shift constraints of the engine, both grades
+     - ``shift``
+     - ``handoff``
+   * - ``sdc/dcoh_slice_func.sdc``, ``sdc/dcoh_slice_1ghz_func.sdc``
+     - functional constraints of the slice at 850 MHz and at 1 GHz
+     - ``func``
+     - ``handoff``
+   * - ``sdc/dcoh_slice_shift.sdc``
+     - scan shift constraints of the slice, both grades
+     - ``shift``
      - ``handoff``
    * - ``sdc/dcoh.sdc``, ``sdc/dcoh_slice.sdc``
      - the body that each mode file sources
