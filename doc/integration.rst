@@ -499,12 +499,25 @@ The host link must meet these obligations:
 
 * The host accepts every BISnp without waiting on its own requests or
   responses. A BISnp that waits on a host request can deadlock the engine.
+* The host accepts host responses without waiting for a BISnp
+  (Interface specification, section Host requests).
 * The host answers every BISnp with exactly one BIRsp carrying its tag,
   ``BIRspM`` when it held modified data for the line and ``BIRspI``
   otherwise.
 * With ``BIRspM``, the host's data for the line goes to memory under the
   BISnp tag. The engine sends the matching ``MemWrSnoop`` with that tag on
   the line's memory port, and the memory side joins the two.
+* A tag can be used again before the ``MemWrSnoop`` of its last ``BIRspM``
+  has left the memory port, because a back-invalidate entry is freed once
+  its ``MemWrSnoop`` is queued. The memory side joins the data items and
+  the ``MemWrSnoop`` requests of one tag first in, first out. Every
+  ``MemWrSnoop`` of one tag comes from one slice and leaves on that slice's
+  memory port in the order of the ``BIRspM`` responses. Up to 10 of one
+  tag can wait in the engine (6 in the slice's ordered-request queue, 2 in
+  the merge register of that slice and 2 in the port register), and one
+  more ``BIRspM`` of the tag can have been accepted whose ``MemWrSnoop`` is
+  not yet queued, so the memory side must hold up to 11 data items of one
+  tag.
 * The host counts a line as held from the transfer of its grant on
   ``host_rsp``.
 * The host link is reset with ``rst_n``.

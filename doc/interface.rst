@@ -235,10 +235,10 @@ all. The bias table lists the pages in host bias, 512 pages in 256 sets of
 2 ways, and every slice holds an equal copy. A page that is not in the
 table is in device bias.
 
-A set that is full evicts a victim way for a new line. The victim is
-chosen by pseudo-LRU among the valid ways; an invalid way is always used
-first. The evicted line gets a BISnp. A page insertion into a full bias set
-evicts the way that the set's replacement bit names, through a bias flip.
+A set that is full evicts a victim way for a new line. An invalid way is
+always used first, and which valid way is evicted is free. The evicted
+line gets a BISnp. A page insertion into a full bias set evicts the way
+that the set's replacement bit names, through a bias flip.
 The replacement bit names the way that was not written most recently, and
 a free way is taken lowest first.
 
@@ -279,7 +279,9 @@ usual answer.
 The host must accept a BISnp without waiting for any of its own requests or
 responses, and must answer a BISnp for a line that it is evicting without
 waiting for the ``EvictDone``. The engine never holds a host response back
-behind a BISnp.
+behind a BISnp. The host must accept host responses without waiting for a
+BISnp, because a BISnp is held until the host responses that its slice
+produced earlier have transferred.
 
 Device requests
 ---------------
@@ -323,7 +325,10 @@ slices at once.
   directions waits for the next flip start of any of them, and then asks
   again. A host read of a device-bias page whose bias set has no flip in
   flight is therefore not held up by a flip request whose bias set is busy
-  while other flip requests of its slice start.
+  while other flip requests of its slice start. It is granted within 100
+  cycles of its transfer while a held flip request of its slice can start,
+  and otherwise within 100 cycles of the end of the first flip that lets
+  one start.
 
 Ordering and collisions
 -----------------------
@@ -337,8 +342,11 @@ in the same cycle on both ports count the host request as the earlier.
    * - case
      - outcome
    * - two requests to the same line
-     - their ordered requests, responses and completions leave in arrival
-       order; the later waits until the earlier has finished
+     - on each port (the line's memory port, ``host_rsp``, ``dev_cpl``)
+       their outputs leave in arrival order. The later proceeds only after
+       the earlier has produced its outputs, and transfers on different
+       ports may pass each other, except a BISnp after the grant of its
+       line
    * - a request to a line with a BISnp owed (eviction, device hit or flip)
      - waits for that BIRsp, and after a ``BIRspM`` for its ``MemWrSnoop``
    * - a request to a page with a flip in flight
@@ -368,7 +376,16 @@ Throughput and latency
 The engine accepts one host and one device request per cycle and sends one
 BISnp per cycle, as long as the outputs are ready and no collision makes a
 request wait. Each slice does one lookup per cycle, and a lookup that
-writes the filter takes the SRAMs for one more cycle.
+writes the filter takes the SRAMs for one more cycle. A lookup waits while
+an earlier operation of the same filter set is in S2 to S5 or its write is
+in the write buffer, so a stream to one set does at most one lookup per 5
+cycles (16 device reads that miss in one set of one slice take 76 cycles).
+
+Every request, evictions and unknown opcodes included, needs a free entry
+in its slice's output queues and back-invalidate queue. While a slice owes
+16 BISnps, or one of its output queues is full because a port holds its
+ready low, no further request of that slice is answered until an entry is
+free.
 
 An uncontended ``RdShared`` or ``RdOwn`` to a page in host bias, accepted
 at edge n, presents its ordered request no later than edge n + 11 (the
@@ -462,10 +479,12 @@ The last node is slice 4, whose register drives ``ring_out``, so a packet
 takes 9 ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. A node that
 matches a write stores the data flit. A node that matches a read
 replaces the data flit with the register's value and changes the header's
-operation to 3. A write to a read-only register is ignored. Any other
-packet, including one for nodes 9 to 15 or one already answered, passes
-unchanged. Each node adds one
-``ring_clk`` cycle.
+operation to 3. A write to a read-only register is ignored. A read of an
+address that has no register is answered with 0, and a write to it is
+ignored. Bits that a register does not define read 0, and writes to them
+are ignored. Any other packet, including one for nodes 9 to 15 or one
+already answered, passes unchanged. Each node adds one ``ring_clk``
+cycle.
 
 .. list-table:: Spine registers (node 0)
    :header-rows: 1

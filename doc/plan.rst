@@ -292,9 +292,10 @@ Holds and replays
 
 S1 holds its operation in these cases:
 
-* The filter set matches an update in S2 to S5 or in the write buffer. The
-  lookup waits until that write has reached the SRAMs. No read data is
-  forwarded from the write buffer.
+* An operation of the same filter set is in S2 to S5, whether it will
+  write or not, or a write of that set is in the write buffer. The lookup
+  waits until that write has reached the SRAMs. No read data is forwarded
+  from the write buffer.
 * The write buffer is full, or its oldest write has already waited behind
   one lookup. The buffer has two entries and writes in a cycle without a
   lookup, so S1 holds for one cycle. Without the second condition a steady
@@ -302,10 +303,12 @@ S1 holds its operation in these cases:
   end that it releases, out of the SRAMs.
 * A line lookup of a flip finds the back-invalidate queue full.
 
-Outputs never hold a lane. A request that would find no room in its
-output queues or the back-invalidate queue, counting the requests already
-in S2 to S5, is deferred. It goes back to the tracker as a ready entry and
-replays.
+Outputs never hold a lane. Every request, whatever its opcode, needs a
+free entry in the slice's ordered-request queue, response queue and
+back-invalidate queue, counting the requests in S2 to S5, and is deferred
+without one. It goes back to the tracker as a ready entry and replays. A
+host read needs the back-invalidate entry because its victim is known only
+at S4.
 
 A request whose line has a tracker entry or an owed BISnp, or whose page
 has a flip in flight, is allocated as a follower. A follower waits on the

@@ -77,7 +77,7 @@ period are given once.
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
-| read of an idle bias set, all eight flip requests held (Q1) | grant within 100 cycles | 88 cycles | same, `+test=latency` |
+| read of an idle bias set, all eight flip requests of its slice held, seven able to start (Q1) | grant within 100 cycles of its transfer | 88 cycles | same, `+test=latency` |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
 | slice utilization | 54%, within 53% to 55% | 54.86% of 25,290.5 um2, spares included | `make slice-utilization` |
 | spare cells for metal-only ECOs | at least 1% of placed cells, every cell within about 20 um (slice) and 50 um (spine) of each kind | slice 50 islands, 700 spares (1.70%), farthest 19.5 um; spine 48 islands, 672 spares (2.20%), farthest 41.9 um | `make spare-cells` |
