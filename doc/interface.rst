@@ -423,10 +423,15 @@ after two edges of its own clock.
   after ``rst_n`` falls. All state of the ``clk`` domain is cleared, the
   filter and bias table included. After release each slice writes every
   SRAM row empty, and the request ports stay not ready until every slice has
-  finished: they become ready between 256 and 300 cycles after the release,
-  and ``STATUS.ready`` reads 0 until then. BISnps that were owed are
-  forgotten: the host link must be reset with the engine, and a BIRsp
-  that arrives afterwards with an unknown tag is dropped and counted.
+  finished: they become ready between 256 and 300 cycles after the release.
+  From 8 ``ring_clk`` cycles after the fall of ``rst_n``, ring reads of
+  the registers that report the ``clk`` domain (spine ``STATUS`` and
+  ``STRAY``, slice ``STATUS``, ``ERRCNT``, ``ERRINFO`` and ``PEAK``)
+  return their reset values until the reset has ended, and
+  ``STATUS.ready`` and the slices' sweep-done bits read 0 until the request
+  ports are ready. BISnps that were owed are forgotten: the host link
+  must be reset with the engine, and a BIRsp that arrives afterwards with
+  an unknown tag is dropped and counted.
   Requests that were accepted get no response or completion, those that
   wait for a flip or a flip request included, and no flip is asked for on
   their behalf after the release.
@@ -436,8 +441,9 @@ after two edges of its own clock.
 ``ring_rst_n`` alone
   The ring registers return to their defaults, a ring packet in flight is
   lost, and ``ring_out`` is 0 while the reset is asserted. The ``clk``
-  domain goes on working and holds the default register values within 8
-  ``ring_clk`` cycles of the release. The data ports are not affected.
+  domain goes on working and holds the default register values from 8
+  ``clk`` cycles after the fall of ``ring_rst_n`` until values written
+  after the release reach it. The data ports are not affected.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -603,10 +603,15 @@ and toggles a request, the destination loads the held value on the
 synchronized toggle and answers with a toggle of its own. Each side also
 synchronizes the other side's reset. While either reset is asserted the
 crossing is down, and once both have ended the source sends its current
-value again. A reset of one side alone therefore neither loses nor repeats
-a transfer, and the destination always ends equal to the source. Values
-written over the ring are thus loaded into the ``clk`` domain again after
-``rst_n`` alone, and the defaults after ``ring_rst_n`` alone. The effects
+value again. While the source's reset is asserted, and from its release
+until the first value sent after it arrives, the destination holds the
+reset value, which it takes within three edges of its own clock after the
+source's reset falls. A reset of one side alone therefore neither loses nor
+repeats a transfer, nothing sent before a reset is seen during it, and the
+destination always ends equal to the source. Values written over the ring
+are thus loaded into the ``clk`` domain again after ``rst_n`` alone, and
+the ``clk`` domain holds the defaults while ``ring_rst_n`` alone is
+asserted and after it. The effects
 at the ports, and the minimum reset lengths, are in Interface
 specification, section Resets.
 
