@@ -443,7 +443,8 @@ after two edges of its own clock.
   lost, and ``ring_out`` is 0 while the reset is asserted. The ``clk``
   domain goes on working and holds the default register values from 8
   ``clk`` cycles after the fall of ``ring_rst_n`` until values written
-  after the release reach it. The data ports are not affected.
+  after the release reach it, so a ``quiesce`` set over the ring ends with
+  the reset. The data ports are not affected otherwise.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
