@@ -84,7 +84,7 @@ $(SLICE)/def/4_cts.def: $(SLICE)/cts.sum
 cts-slice: $(SLICE)/def/4_cts.def
 
 # slice routing, fill, the final database and its GDS
-$(SLICE)/route.sum: $(SLICE)/def/4_cts.def flow/slice/config.mk flow/slice/route_pre.tcl $(SLICE_TOOL_FILES) FORCE
+$(SLICE)/route.sum: $(SLICE)/def/4_cts.def flow/slice/config.mk flow/slice/route_pre.tcl flow/slice/route_post.tcl $(SLICE_TOOL_FILES) FORCE
 	$(checksum)
 
 $(SLICE)/final/dcoh_slice.def: $(SLICE)/route.sum

@@ -71,6 +71,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slice/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/slice/route_post.tcl
 
 # The slice keeps 8 ps of hold margin, since its paths read a few picoseconds worse in
 # flat timing than alone.
