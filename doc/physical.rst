@@ -574,7 +574,10 @@ Timing is repaired after the tree, once the port budgets follow it. Hold
 repair keeps 8 ps of margin, and 20 ps more at the SRAM inputs, whose hold
 slack reads about 16 ps worse after extraction than at the tree. The hold
 buffers ``HB1xp67`` to ``HB4xp67`` are allowed, since they give the most
-delay for their area.
+delay for their area. Timing repair at global route can resize a repair
+buffer into a delay cell that cannot drive its load, so slews and loads are
+repaired once more after it (``flow/slice/route_post.tcl``), followed by
+hold repair of the ends that this leaves short.
 
 The tree stage alone was run on the placement of commit 305e010 to choose
 these parts (``make cts-slice`` with the settings below, figures of the
