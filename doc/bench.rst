@@ -184,6 +184,43 @@ have followed the queued start, or the start would be compared with the
 slots in S4 before the read writes its slot at S5, and the read would wait
 for a start that has passed (the pipeline model's ``RULE_QUEUED_START``).
 
+Ring reset bench
+----------------
+
+The bench ``dcoh_ring_reset_tb`` (``tests/bench/dcoh_ring_reset_tb.sv``)
+drives the engine at its ports with ``clk`` at 1.176 ns and ``ring_clk``
+at 10 ns, and reads registers over the ring. It is an extra bench of both
+levels' sign-off configurations, so its runs count for coverage and
+mutants, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - checks
+   * - ``+test=clk_reset``
+     - slice 0's ``PEAK`` and the spine's ``STRAY`` made non-zero, then
+       ``rst_n`` alone for 2 us. Spine and slice 0 ``STATUS``, ``STRAY``
+       and ``PEAK`` are read 400 ns into the reset and at 2 us, a read is
+       sent at the release, and ``STATUS`` of both is read back to back
+       until after the ports are ready
+     - every value read during the reset is its reset value, ``ready`` and
+       sweep done read 0 until the ports are ready and 1 within 8
+       ``ring_clk`` cycles after, and the ports are ready 256 to 300
+       cycles after the release
+   * - ``+test=ring_reset``
+     - ``CTRL.quiesce`` written to 1, then ``ring_rst_n`` alone for 40 ns
+     - both request ports are ready from the ninth ``clk`` edge after the
+       fall of ``ring_rst_n``, through the release and after it
+   * - ``+test=release_parity``
+     - slice 0 ``STATUS`` read back to back through two resets of
+       ``rst_n`` alone, the read stream started 20 and 21 ``ring_clk``
+       cycles ahead of each release
+     - sweep done reads 0 in every answer taken before the ports are
+       ready. A node takes a value every second cycle at most, so the two
+       phases sample every cycle after the release
+
 Coverage
 --------
 

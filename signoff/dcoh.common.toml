@@ -160,7 +160,7 @@ load_ff = 10
 [[extra_bench]]
 top = "dcoh_ring_reset_tb"
 files = ["tests/bench/dcoh_ring_reset_tb.sv"]
-plusargs = ["+test=clk_reset", "+test=ring_reset"]
+plusargs = ["+test=clk_reset", "+test=ring_reset", "+test=release_parity"]
 
 # no input reaches a late wake of a waiting tracker entry
 [[coverage.exclude]]

@@ -563,6 +563,50 @@ module dcoh_ring_reset_tb;
     expect_register(SPINE, CTRL, 16'h0000, 16'hFFFF, "CTRL after ring_rst_n");
   endtask
 
+  // A read can take a node's value only every second ring_clk cycle, so slice 0 STATUS is
+  // read back to back through two releases of rst_n, one ring_clk cycle apart in phase, and
+  // every cycle after each release is sampled once.
+  task automatic test_release_parity();
+    ring_packet answers [$];
+    realtime release_time;
+
+    power_on();
+    expect_register(SLICE0, STATUS, 16'h0005, 16'h0005, "slice 0 STATUS after power-on");
+
+    for (int shift = 0; shift < 2; shift++) begin
+      answers.delete();
+      reset_point();
+      rst_n = 1'b0;
+      #400ns;
+
+      // the read stream starts 20 or 21 ring_clk cycles ahead of the release
+      repeat (19 + shift) begin
+        if (to_send.size() < 2)
+          answers.push_back(ring_send(RING_READ, SLICE0, STATUS, '0));
+        @(posedge ring_clk);
+      end
+      reset_point();
+      rst_n = 1'b1;
+      release_time = $realtime;
+
+      while (ports_ready_time == 0 && $realtime < release_time + 1us) begin
+        if (to_send.size() < 2)
+          answers.push_back(ring_send(RING_READ, SLICE0, STATUS, '0));
+        @(posedge ring_clk);
+      end
+      foreach (answers[index])
+        wait_packet(answers[index]);
+      wait_ports($sformatf("release %0d", shift));
+
+      foreach (answers[index])
+        if (answers[index].sample_time < ports_ready_time && answers[index].value[READY] !== 1'b0)
+          miss($sformatf("slice 0 STATUS read %0d ns after release %0d of rst_n gives %04h before the request ports are ready",
+            int'((answers[index].sample_time - release_time) / 1ns), shift, answers[index].value));
+      $display("release %0d: %0d reads of slice 0 STATUS before the ports were ready", shift, answers.size());
+      wait_ring_cycles(2 * LAG_RING_CYCLES);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
@@ -598,6 +642,7 @@ module dcoh_ring_reset_tb;
     case (test_name)
       "clk_reset": test_clk_reset();
       "ring_reset": test_ring_reset();
+      "release_parity": test_release_parity();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
 
