@@ -246,7 +246,7 @@ The runs together reach every line and branch of the RTL but two.
 Mutants
 -------
 
-Each mutant is named by its number in the draw. Six mutants that earlier
+Each mutant is named by its number in the draw. Seven mutants that earlier
 runs missed are caught by the runs named below. Four of them act on one
 queue entry, flip id or flip request slot, so each test first fills the
 entries below that one.
@@ -281,6 +281,12 @@ entries below that one.
      - ``+test=latency``. Slot 3 is not sent while slot 2 waits, so the
        host read of a page in an idle bias set is not granted within 100
        cycles.
+   * - slice 107 (control), the ring side of the status crossing loading
+       the held value in every ``ring_clk`` cycle
+     - ``+test=release_parity`` of the ring reset bench. For one
+       ``ring_clk`` cycle after the release of ``rst_n`` the ring side
+       takes the value held from before the reset, and slice 0
+       ``STATUS`` reads sweep done before the ports are ready.
    * - slice 105 (control), flip operations always ahead of replays in S1
      - ``+test=review``, through the run's own check that the 17th line
        evicts a line of a page that stays in host bias. With the line
@@ -305,12 +311,6 @@ for the slice's draw and for the engine's.
        double error
      - a double error is fatal, so the miscorrected entry never reaches an
        output, and the SRAMs are swept at the next ``rst_n``
-   * - slice 107 (control), the ring side of the status crossing loading
-       the held value in every ``ring_clk`` cycle
-     - the held value changes only when a transfer starts, and the next
-       transfer waits for the acknowledge of this one, so the ring side
-       sees the same values in the same order, one synchronizer delay
-       earlier, which the upper limit of 8 ``ring_clk`` cycles allows
    * - engine 0 (all), the first stage of a slice's port reset
        synchronizer stuck at 1
      - the port gate opens one edge early, but everything behind it is

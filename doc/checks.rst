@@ -510,6 +510,56 @@ project's checks judge the views and the test of the finding.
 Results on the routed levels
 ----------------------------
 
+Release 2.3's own checks ran on the layouts that make built from a clean
+clone of commit 8d3117b (run record Release 2.3, with release 2.2's figures
+beside them). Every check passed at both periods.
+
+.. list-table:: Own checks on release 2.3's routed levels
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - pass at both corners in both modes at 1.176 ns, worst setup
+       +149.7 ps, hold +6.6 ps, slice edges +25.8 ps and ring segments
+       +99.2 ps at the fast corner, and the reset's path to the data ports
+       at most 642.5 ps
+   * - ``make flat-timing-1ghz``
+     - pass at both corners, worst setup +10.5 ps (device ingress), hold
+       +6.6 ps
+   * - ``make clock-figures``
+     - pass, insertion delay 561.6 ps, skew 49.4 ps and tap spread 5.1 ps
+       at the slow corner, 407.7, 41.2 and 4.7 ps at the fast one
+   * - ``make edge-budgets``
+     - pass, every interface's spine part at least 25.8 ps inside its
+       budget (``birsp_valid``), both runs positive
+   * - ``make spare-cells``
+     - pass, slice 55 islands and 770 spares (1.87%), farthest cell
+       19.55 um from a spare of its kind; spine 60 islands and 840 spares
+       (2.74%), farthest 42.16 um
+   * - ``make slice-utilization``
+     - pass, 54.91%
+   * - ``make channel-widths``
+     - pass, 11.880 um
+   * - ``make hold-buffer-share``
+     - pass, slice 1.73%, top 2.73%
+   * - ``make slvt-share``
+     - pass, engine 8.7%
+   * - ``make count-cells``
+     - pass, 367,317 cells and 40 macros
+   * - ``make scan-shift-top`` on the routed netlists
+     - pass, nine chains, the spare flops left out
+   * - ``make ir-drop-sum``, ``make ir-drop-sum-1ghz``
+     - pass, at 850 MHz power VDD 0.832% and VSS 0.884%, at 1 GHz power
+       VDD 0.973% and VSS 1.038%
+   * - ``make xcheck``
+     - pass
+   * - ``make engine-lef-check``
+     - pass, 698 pins and 824 pin shapes equal to release 1.2's
+   * - ``make check-views`` (``make handoff``)
+     - pass, 46 checks (26 on the views, 20 on the constraints of the
+       four sign-off configurations), and the bad case fails as expected
+
 Release 2.2's own checks ran on the layouts that make built from a clean
 clone of commit 9ce703a (run record Release 2.2, with release 2.1's figures
 beside them). Every check passed at both periods.

@@ -11,7 +11,7 @@ once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
 The engine is sold at two speed grades from the same views: 850 MHz and
-1 GHz. The sign-off state of release 2.2 is given in the README and in
+1 GHz. The sign-off state of release 2.3 is given in the README and in
 section Status.
 
 Hand-off views
@@ -547,8 +547,8 @@ Spare cells
 -----------
 
 Both levels carry spare-cell islands for metal-only ECOs (Physical design,
-section Spare cells): 50 islands in the slice, so 400 in the engine's
-eight slices, and 48 in the spine, 448 in all. Each island holds two
+section Spare cells): 55 islands in the slice, so 440 in the engine's
+eight slices, and 60 in the spine, 500 in all. Each island holds two
 inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an AOI21, an
 OAI21, an AOI22, an XOR2 and a scan flop, with every input on the island's
 own tie-low cell and every output open. Their instance names begin with
@@ -562,21 +562,20 @@ views step as for any release.
 Status
 ------
 
-Release 2.2 lays both levels out again from the same RTL, with spare-cell
-islands in both levels (section Spare cells), and every port input meets
-its budget with 10 ps or more at both checks at 1 GHz. Its engine LEF
-equals release 1.2's, and its other views replace release 2.1's. Release
-2.1 laid both levels out again from the RTL of release 2.0 (commit
-63e1230), with the main clock at 1.000 ns, in release 1.2's slice outline
-and engine die. The engine's LEF equals release 1.2's (size, pins in order,
-directions and shapes, ``make engine-lef-check``), so either grade takes
-the place of release 1.2 or 2.0 with no change at the chip's level. Every
-other view is new, and the views are the same for both grades. Each
-grade's SDC files are the mode files of its sign-off configurations
-(``constraints/dcoh_func.sdc`` at 1.176 ns,
-``constraints/dcoh_1ghz_func.sdc`` at 1.000 ns,
-``constraints/dcoh_shift.sdc`` for both), and the Liberty views were
-written from the 1.000 ns constraints.
+Release 2.3 lays both levels out again from RTL whose held-data crossings
+take their reset value while the other side is in reset, so that ring reads
+of the ``clk`` domain's registers return their reset values during a reset
+of ``clk`` alone (Interface specification, section Resets). Both levels
+keep spare-cell islands (section Spare cells), and every port input meets
+its budget with 10 ps or more at 1 GHz. The engine's LEF equals release
+1.2's (size, pins in order, directions and shapes, ``make
+engine-lef-check``), so either grade takes the place of any earlier release
+with no change at the chip's level. Every other view is new, and the views
+are the same for both grades. Each grade's SDC files are the mode files of
+its sign-off configurations (``dcoh_func.sdc`` and ``dcoh_slice_func.sdc``
+at 1.176 ns, ``dcoh_1ghz_func.sdc`` and ``dcoh_slice_1ghz_func.sdc`` at
+1.000 ns, the shift files for both), all of which are in the hand-off, and
+the Liberty views were written from the 1.000 ns constraints.
 
 The engine is signed off at both grades. Its port budgets are those of the
 specification and count from the mean clock arrival of the engine's
@@ -587,6 +586,6 @@ the spine's measured part where longer (Physical design, section Slice
 budgets), so a slice built again to its hand-off constraints keeps the
 engine's timing.
 
-Releases 2.1 (commit 3fe8fbf), 2.0 (commit 457865f), 1.2 (commit 5afd593), 1.1 (commit
-afa8390) and 1.0 (commit e32684a) stay buildable from their commits, with
-their records in ``runs/``.
+Releases 2.2 (commit 2318ae7), 2.1 (commit 3fe8fbf), 2.0 (commit 457865f),
+1.2 (commit 5afd593), 1.1 (commit afa8390) and 1.0 (commit e32684a) stay
+buildable from their commits, with their records in ``runs/``.

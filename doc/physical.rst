@@ -1815,10 +1815,10 @@ The margin stays 8 ps, since the sign-off read the slice's hold about 2 ps
 below the flow's on these layouts and the flat run reads the slice's paths
 as the slice does. Power recovery at global route stops in the stock flow
 with two corners loaded (``report_power`` wants one scene), and run in the
-tree hook it kept no move. Release 2.2's slice is at 54.86%, short of
-the 54% aimed at: the rest of the area is registers and synthesized logic
-(87%), which only a new synthesis of the RTL can change, and the clock
-tree, whose gate copies set the tree's skew and insertion.
+tree hook it kept no move. Release 2.3's slice is at 54.91%, with 55
+islands, short of the 54% aimed at: the rest of the area is registers and
+synthesized logic (87%), which only a new synthesis of the RTL can change,
+and the clock tree, whose gate copies set the tree's skew and insertion.
 
 Using spares
 ~~~~~~~~~~~~

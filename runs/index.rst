@@ -385,6 +385,33 @@ decided something are beside this file.
      - sign-off ``drc`` passed
      - 54.86% of 25,290.5 um2
      - Release 2.2
+   * - release 2.3 first layout (held-data crossing mended), clean clone
+       of ec00dac, slice release runs and records
+     - both
+     - GDS; ``electrical`` failed in both slice release runs at
+       ``rebuffer2079/Y`` (25.8 fF, 0.62 ns); every other check of the
+       1 GHz run passed, and the 850 MHz run was stopped once it had
+       failed
+     - slice +155.9 / +47.9
+     - 0
+     - slice +5.0
+     - not read
+     - sign-off ``drc`` passed (1 GHz slice run)
+     - 54.91% of 25,290.5 um2
+     - Release 2.3
+   * - release 2.3, layouts of 8d3117b (slews and loads repaired after
+       global route), release runs of the four configurations and the own
+       checks
+     - both
+     - GDS, SIGNOFF PASS in all four release runs with ``lock``, every own
+       check
+     - slice +156.5 / +48.9, top +150.6 / +15.9, flat +149.7 / +10.5
+     - 0
+     - slice +5.1, top +7.3, flat +6.6
+     - not read
+     - sign-off ``drc`` passed
+     - 54.91% of 25,290.5 um2
+     - Release 2.3
 
 The CI of commit 33dc31f (release 2.2's record and documents) ran from a
 clean clone with an empty ``build/`` and an empty ``HOME`` in 17.8 minutes:

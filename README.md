@@ -12,7 +12,7 @@ grades, 850 MHz and 1 GHz, from the same layouts.
 
 ![The routed engine: cells coloured by unit, SRAMs and clock trees](runs/engine_units.png)
 
-The routed engine of release 2.2, drawn by `make readme-picture`. Cells
+The routed engine of release 2.3, drawn by `make readme-picture`. Cells
 are coloured by the unit in their instance name, and the lookup pipeline
 includes S1 and the write buffer. Synthesis names most gates without their
 hierarchy, so each of these takes the unit of most of its neighbours. The
@@ -23,20 +23,22 @@ line is the trunk from the clock pin at the lower-left corner with the
 H-tree to the slice taps. The power grid, fillers and tap cells are not
 drawn.
 
-**Release 2.2 is commit 2318ae7.** Both levels are built once with the main
+**Release 2.3 is commit 08cbb87.** Both levels are built once with the main
 clock at 1.000 ns, in release 1.2's slice outline and engine die and with
 its engine ports, and are signed off by four configurations: `dcoh_slice`
 and `dcoh` at 850 MHz, `dcoh_slice_1ghz` and `dcoh_1ghz` at 1 GHz
 (Physical design, section Speed grade). **Both grades are signed off:** all
 four configurations give SIGNOFF PASS in their release runs, the lock
 included, on the layouts built from a clean clone, and every own check
-passes at both periods. Release 2.2 adds spare-cell islands to both levels
-for metal-only ECOs (50 in each slice and 48 in the spine, Physical design,
-section Spare cells), keeps the slice within its utilization bound with
-them by limiting hold padding, and takes every 1 GHz port input to 10 ps
-or more of setup and hold in the flat run. The record is
-`runs/release_2_2.rst`.
+passes at both periods. Release 2.3 mends the held-data crossing, so that
+ring reads of the `clk` domain's registers return their reset values
+during a reset of `clk` alone and `STATUS.ready` reads 0 until the ports
+are ready, hands over the 1 GHz grade's constraints, and lays both levels
+out again with spare-cell islands for metal-only ECOs (Physical design,
+section Spare cells). The record is `runs/release_2_3.rst`.
 
+Release 2.2 is commit 2318ae7 (record `runs/release_2_2.rst`), signed off
+at both grades with the crossing's fault, and builds from its commit.
 Release 2.1 is commit 3fe8fbf (record `runs/release_2_1.rst`), signed off
 at both grades without spare cells, and builds from its commit.
 Release 2.0 is commit 457865f (record `runs/release_2_0.rst`), signed off
@@ -57,40 +59,40 @@ RTL freeze: the RTL of commit eb125cb was frozen with the slice outline of
 ## Targets and results
 
 Figures come from the release runs of the four configurations and the own
-checks on the layouts that make built from a clean clone of commit 9ce703a,
-whose layout inputs release 2.2 keeps (`runs/release_2_2.rst`, with release
-2.1's figures beside them). SRAM timing and power rest on a typical-only
+checks on the layouts that make built from a clean clone of commit 8d3117b,
+whose layout inputs release 2.3 keeps (`runs/release_2_3.rst`, with release
+2.2's figures beside them). SRAM timing and power rest on a typical-only
 model and the specification's power estimates, so every figure that
 involves the SRAMs is an estimate. The figures that do not depend on the
 period are given once.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +144.5 ps worst slack, no failing endpoint | `make flat-timing` |
-| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | +26.6 ps worst slack (device ingress), no failing endpoint | `make flat-timing-1ghz` |
-| port inputs at 1 GHz, flat, setup / hold | met; 10 ps aimed at | device ingress 26.6 / 16.7 ps, `dev_cpl_ready` 40.1 / 16.2 ps, memory readies 34.7 / 35.9 ps, host inputs 87.5 / 32.2 ps | `make port-clocks` |
-| hold, flat across both levels | met, also at the fast corner | +5.8 ps worst at both grades; slice edges +27.6 ps and more; ring segments +88.0 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
-| slice budgets true to the engine | spine's part within each interface's budget | every interface, at least 50.5 ps inside | `make edge-budgets` |
-| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +142.3 / +5.8 ps, top +147.9 / +6.2 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
-| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +44.9 / +5.8 ps, top +29.4 / +6.2 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
+| main clock at 850 MHz, setup, flat across both levels | 1.176 ns, slow corner | +149.7 ps worst slack, no failing endpoint | `make flat-timing` |
+| main clock at 1 GHz, setup, flat across both levels | 1.000 ns, slow corner | +10.5 ps worst slack (device ingress), no failing endpoint | `make flat-timing-1ghz` |
+| port inputs at 1 GHz, flat, setup / hold | met; 10 ps aimed at | device ingress 10.5 / 15.1 ps, `dev_cpl_ready` 17.4 / 25.1 ps, memory readies 26.2 / 43.9 ps, host inputs 44.4 / 36.2 ps | `make port-clocks` |
+| hold, flat across both levels | met, also at the fast corner | +6.6 ps worst at both grades; slice edges +25.8 ps and more; ring segments +99.2 ps and more | `make flat-timing`, `make flat-timing-1ghz` |
+| slice budgets true to the engine | spine's part within each interface's budget | every interface, at least 25.8 ps inside | `make edge-budgets` |
+| setup and hold, each level alone, 850 MHz | met at every corner and mode | slice +156.5 / +5.1 ps, top +150.6 / +7.3 ps | sign-off `slack`, `dcoh_slice`, `dcoh` |
+| setup and hold, each level alone, 1 GHz | met at every corner and mode | slice +48.9 / +5.1 ps, top +15.9 / +7.3 ps | sign-off `slack`, `dcoh_slice_1ghz`, `dcoh_1ghz` |
 | throughput | at least 2.0 requests per cycle | 2.000 | sign-off bench, `+test=workload` |
 | back-invalidates | at least 1.0 per cycle, BIRsp after 64 cycles | 1.000 | same, `+test=backinv` |
 | host request to ordered request | at most 12 cycles without contention | 12 | same, `+test=latency` |
 | one lookup per cycle per slice | 32 lookups in 32 cycles | 32 cycles | same, `+test=latency` |
 | read of an idle bias set, all eight flip requests of its slice held, seven able to start (Q1) | grant within 100 cycles of its transfer | 88 cycles | same, `+test=latency` |
 | tracker entries | 24 to 48 after trial synthesis | 24, workload peak 7 | `runs/tracker_depth.rst`, sign-off bench |
-| slice utilization | 54%, within 53% to 55% | 54.86% of 25,290.5 um2, spares included | `make slice-utilization` |
-| spare cells for metal-only ECOs | at least 1% of placed cells, every cell within about 20 um (slice) and 50 um (spine) of each kind | slice 50 islands, 700 spares (1.70%), farthest 19.5 um; spine 48 islands, 672 spares (2.20%), farthest 41.9 um | `make spare-cells` |
+| slice utilization | 54%, within 53% to 55% | 54.91% of 25,290.5 um2, spares included | `make slice-utilization` |
+| spare cells for metal-only ECOs | at least 1% of placed cells, every cell within about 20 um (slice) and 50 um (spine) of each kind | slice 55 islands, 770 spares (1.87%), farthest 19.6 um; spine 60 islands, 840 spares (2.74%), farthest 42.2 um | `make spare-cells` |
 | channels between slices | at most 12 um | 11.88 um | `make channel-widths` |
-| insertion delay from the corner pin | at most 600 ps | 568.9 ps slow, 413.8 ps fast | `make clock-figures` |
-| skew | at most 100 ps | 52.0 ps slow, 42.8 ps fast | same |
-| arrival spread across slice taps | at most 25 ps at both corners | 7.7 ps slow, 7.3 ps fast | same |
-| hold buffers | at most 10% of cell area per level | slice 1.84%, top 2.52% | `make hold-buffer-share` |
+| insertion delay from the corner pin | at most 600 ps | 561.6 ps slow, 407.7 ps fast | `make clock-figures` |
+| skew | at most 100 ps | 49.4 ps slow, 41.2 ps fast | same |
+| arrival spread across slice taps | at most 25 ps at both corners | 5.1 ps slow, 4.7 ps fast | same |
+| hold buffers | at most 10% of cell area per level | slice 1.73%, top 2.73% | `make hold-buffer-share` |
 | SLVT share | at most 35% of cells | 8.7% of the engine | `make slvt-share` |
-| cells, macros | about 224,000, 40 | 366,849 after routing, 40 macros; synthesized slice 34,032, spine 20,184 | `make count-cells`, sign-off `size` |
-| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.911%, VSS 0.881% (slice 0.337% and 0.354%, top 0.574% and 0.528%) | sign-off `ir`, `make ir-drop-sum` |
-| static IR drop at 1 GHz power | the same | VDD 1.065%, VSS 1.035% (slice 0.397% and 0.416%, top 0.668% and 0.619%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
-| power (estimate) | | engine 261.87 mW at 850 MHz, 306.16 mW at 1 GHz; slice 31.77 and 37.16 mW | sign-off `power` |
+| cells, macros | about 224,000, 40 | 367,317 after routing, 40 macros; synthesized slice 34,102, spine 20,533 | `make count-cells`, sign-off `size` |
+| static IR drop at 850 MHz power | 3% per rail, shared 2.4% top and 0.6% slice | VDD 0.832%, VSS 0.884% (slice 0.339% and 0.356%, top 0.493% and 0.528%) | sign-off `ir`, `make ir-drop-sum` |
+| static IR drop at 1 GHz power | the same | VDD 0.973%, VSS 1.038% (slice 0.399% and 0.418%, top 0.575% and 0.620%) | sign-off `ir`, `make ir-drop-sum-1ghz` |
+| power (estimate) | | engine 261.49 mW at 850 MHz, 305.70 mW at 1 GHz; slice 31.78 and 37.17 mW | sign-off `power` |
 
 ## Status
 
@@ -100,10 +102,10 @@ timing at every corner and mode, electrical, clocks, routing, power grid
 and static drop, DRC on the deck's windows, LVS of the wiring, levels,
 goals and record) and by every own check at both periods. Every port input
 has 10 ps or more of setup and hold in the flat run at 1.000 ns (least
-16.2 ps). Both levels carry spare-cell islands for metal-only ECOs
-(Physical design, section Spare cells; integration notes, section Spare
-cells). The slice is at 54.86% with them, within its bound of 55% but not
-at the 54% aimed at (run record Release 2.2).
+10.5 ps, device ingress setup). Both levels carry spare-cell islands for
+metal-only ECOs (Physical design, section Spare cells; integration notes,
+section Spare cells). The slice is at 54.91% with them, within its bound of
+55% but not at the 54% aimed at (run record Release 2.3).
 
 Also open: design review E2 (each flip start wakes every request that
 waits for any slot; no test covers it), in `doc/design_review.rst`; its fix
@@ -125,8 +127,9 @@ the slice and the top through global placement at 1.000 ns, the
 placed-design and floorplan checks, the equivalence of the placed slice
 netlist with the RTL, the early sign-off check of each level's constraints
 at both grades, the four-state check after reset, the scan shift through
-every slice chain, and the cell count. Each check that the project writes
-has a bad input on which it is seen to fail. The two function runs and the
+every slice chain, the cell count, and the hand-off's constraint check.
+Each check that the project writes has a bad input on which it is seen to
+fail. The two function runs and the
 flow run side by side in three lanes within 15 cores
 (`scripts/run_lanes.sh`), and each lane's log is printed when all have
 ended.
@@ -137,8 +140,8 @@ outside CI; `SIGNOFF_ARGS=--release` gives the release run), `make eco` (the
 stages of a functional ECO whose patches stand in `eco/`, `eco.mk`), `make
 eco-picture`, `make wake-path`, `make cell-classes`, `make route-slice`,
 `make views-slice`, `make final-top`, `make handoff` (the views for chip
-integration, checked against the routed layouts and the engine's LEF against
-release 1.2's), `make flat-timing`, `make flat-timing-1ghz`, `make
+integration, both grades' constraints included, checked against the routed
+layouts and the engine's LEF against release 1.2's), `make flat-timing`, `make flat-timing-1ghz`, `make
 slack-groups`, `make clock-figures`, `make port-clocks`, `make
 edge-budgets`, `make pictures`, `make readme-picture`,
 and `make model` (the protocol models, outside CI).
