@@ -141,9 +141,10 @@ stages of a functional ECO whose patches stand in `eco/`, `eco.mk`), `make
 eco-picture`, `make wake-path`, `make cell-classes`, `make route-slice`,
 `make views-slice`, `make final-top`, `make handoff` (the views for chip
 integration, both grades' constraints included, checked against the routed
-layouts and the engine's LEF against release 1.2's), `make flat-timing`, `make flat-timing-1ghz`, `make
-slack-groups`, `make clock-figures`, `make port-clocks`, `make
-edge-budgets`, `make pictures`, `make readme-picture`,
+layouts and the engine's LEF against release 1.2's), `make handoff-sdc`
+(the hand-off's constraints alone), `make flat-timing`, `make
+flat-timing-1ghz`, `make slack-groups`, `make clock-figures`, `make
+port-clocks`, `make edge-budgets`, `make pictures`, `make readme-picture`,
 and `make model` (the protocol models, outside CI).
 
 The project needs the machine's tools: OpenROAD-flow-scripts with the ASAP7
