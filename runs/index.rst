@@ -413,6 +413,13 @@ decided something are beside this file.
      - 54.91% of 25,290.5 um2
      - Release 2.3
 
+The CI of commit 89bc27f (release 2.3's record and documents) ran from a
+clean clone with an empty ``build/`` and an empty ``HOME`` in 44.3 minutes:
+35 steps passed and none failed. The flow lane was the longest, with the
+top level's scan shift and its bad case taking 1,001 and 956 s, against
+407 and 392 s in release 2.2's CI on another machine; the function lanes
+took 906 s (top) and 800 s (slice), and the slice's mutant draw caught 107
+with ``+test=release_parity``. The 20 minutes aimed at were not met.
 The CI of commit 33dc31f (release 2.2's record and documents) ran from a
 clean clone with an empty ``build/`` and an empty ``HOME`` in 17.8 minutes:
 33 steps passed and none failed. The flow lane was the longest, with the
