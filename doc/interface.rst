@@ -326,9 +326,11 @@ slices at once.
   again. A host read of a device-bias page whose bias set has no flip in
   flight is therefore not held up by a flip request whose bias set is busy
   while other flip requests of its slice start. It is granted within 100
-  cycles of its transfer while a held flip request of its slice can start,
-  and otherwise within 100 cycles of the end of the first flip that lets
-  one start.
+  cycles of its transfer while a held flip request of its slice can start.
+  Otherwise it is granted after its own flip starts, and the sequencer
+  first starts every flip request that it received before that one. While
+  other flips keep eight in flight, those requests start one at a time,
+  each as a flip ends.
 
 Ordering and collisions
 -----------------------
