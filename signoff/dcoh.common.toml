@@ -156,11 +156,12 @@ input_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# ring reads of STATUS, STRAY and PEAK through rst_n alone, and ring_rst_n alone after CTRL.quiesce
+# ring reads of STATUS, STRAY and PEAK through rst_n alone, ring_rst_n alone after CTRL.quiesce,
+# and slice PEAK kept through ring_rst_n alone after 0 to 4 clearing writes
 [[extra_bench]]
 top = "dcoh_ring_reset_tb"
 files = ["tests/bench/dcoh_ring_reset_tb.sv"]
-plusargs = ["+test=clk_reset", "+test=ring_reset", "+test=release_parity"]
+plusargs = ["+test=clk_reset", "+test=ring_reset", "+test=release_parity", "+test=peak_ring_reset"]
 
 # no input reaches a late wake of a waiting tracker entry
 [[coverage.exclude]]

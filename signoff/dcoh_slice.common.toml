@@ -126,12 +126,12 @@ top = "dcoh_wake_tb"
 files = ["tests/bench/dcoh_wake_tb.sv"]
 plusargs = ["+test=start_race", "+test=slots", "+test=compare_cycle", "+test=held_slots", "+test=outputs_full", "+test=reset_wait"]
 
-# the engine's ring reads of slice 0's STATUS and PEAK through rst_n alone, which reach
-# the slice's own crossing
+# the engine's ring reads of slice STATUS and PEAK through rst_n alone, and of PEAK through
+# ring_rst_n alone after clearing writes, which reach the slice's own crossings
 [[extra_bench]]
 top = "dcoh_ring_reset_tb"
 files = ["tests/bench/dcoh_ring_reset_tb.sv"]
-plusargs = ["+test=clk_reset", "+test=ring_reset", "+test=release_parity"]
+plusargs = ["+test=clk_reset", "+test=ring_reset", "+test=release_parity", "+test=peak_ring_reset"]
 
 # no input reaches a late wake of a waiting tracker entry
 [[coverage.exclude]]

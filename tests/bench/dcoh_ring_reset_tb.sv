@@ -27,6 +27,9 @@ module dcoh_ring_reset_tb;
   localparam logic [3:0] RD_SHARED = 4'd1;
   localparam logic [3:0] GRANT_S = 4'd1;
   localparam logic [3:0] BIRSP_I = 4'd1;
+  localparam logic [3:0] DEV_RD = 4'd1;
+  localparam logic [3:0] RD_DONE = 4'd1;
+  localparam int BIRSP_DELAY = 100;
 
   logic clk;
   logic ring_clk;
@@ -223,6 +226,33 @@ module dcoh_ring_reset_tb;
     @(negedge clk);
     host_birsp_valid = 1'b0;
   endtask
+
+  task automatic device_request(input logic [3:0] opcode, input logic [11:0] tag, input logic [30:0] line);
+    @(negedge clk);
+    dev_req_valid = 1'b1;
+    dev_req_data = {opcode, tag, line, 49'd0};
+    do
+      @(posedge clk);
+    while (dev_req_ready !== 1'b1);
+    @(negedge clk);
+    dev_req_valid = 1'b0;
+  endtask
+
+  // device completions and BISnps
+  int completions;
+  logic [71:0] snoops [$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dev_cpl_valid === 1'b1 && dev_cpl_ready) begin
+        if (dev_cpl_data[63:60] != RD_DONE)
+          miss($sformatf("device completion %016h is not a RdDone", dev_cpl_data));
+        completions++;
+      end
+      if (host_bisnp_valid === 1'b1 && host_bisnp_ready)
+        snoops.push_back(host_bisnp_data);
+    end
+  end
 
   task automatic wait_ports(input string what);
     repeat (SWEEP_MAX + 100) begin
@@ -607,6 +637,113 @@ module dcoh_ring_reset_tb;
     end
   endtask
 
+  // Writes to PEAK are counted on the ring side, and a reset of ring_clk alone returns that
+  // count to 0, so the rounds write PEAK 0 to 4 times. Each round takes a slice of its own,
+  // whose PEAK has seen no earlier traffic.
+  task automatic peak_round(input int writes, input int count, input int slice, input realtime length, input logic [24:0] page);
+    int node;
+    string round;
+    logic [30:0] line;
+    logic [71:0] snoop;
+    ring_packet write;
+    logic [15:0] value;
+    logic [15:0] peak;
+    int first_grant;
+    int first_completion;
+    int cycles;
+    int snoop_count;
+
+    node = SLICE0 + slice;
+    round = $sformatf("w=%0d K=%0d slice %0d", writes, count, slice);
+    line = line_in_slice(page, 3'(slice));
+
+    // clears on an empty tracker
+    for (int index = 0; index < writes; index++)
+      write = ring_send(RING_WRITE, node, PEAK, 16'(index));
+    if (writes > 0)
+      wait_packet(write);
+    wait_ring_cycles(LAG_RING_CYCLES);
+    ring_read(node, PEAK, value);
+    if (value !== 16'h0000)
+      miss($sformatf("%s: PEAK reads %0d after the writes, expected 0", round, value));
+
+    // one host read of the line, then K device reads of it behind a held BIRsp
+    first_grant = grants;
+    first_completion = completions;
+    snoops.delete();
+    host_request(RD_SHARED, 12'h100 + 12'(slice), line);
+    repeat (400) begin
+      @(posedge clk);
+      if (grants > first_grant)
+        break;
+    end
+    if (grants != first_grant + 1)
+      miss($sformatf("%s: %0d grants for the host read of line %08h", round, grants - first_grant, line));
+
+    snoop_count = 0;
+    fork
+      for (int index = 0; index < count; index++)
+        device_request(DEV_RD, 12'h200 + 12'(16 * slice + index), line);
+      begin
+        cycles = 0;
+        while (completions < first_completion + count && cycles < 2000) begin
+          if (snoops.size() > 0) begin
+            snoop = snoops.pop_front();
+            snoop_count++;
+            repeat (BIRSP_DELAY) @(posedge clk);
+            cycles += BIRSP_DELAY;
+            host_response(BIRSP_I, snoop[67:56]);
+          end else begin
+            @(posedge clk);
+            cycles++;
+          end
+        end
+      end
+    join
+    if (completions != first_completion + count)
+      miss($sformatf("%s: %0d completions for the device reads", round, completions - first_completion));
+    if (snoop_count == 0)
+      miss($sformatf("%s: no BISnp for the device reads of a line that the host holds", round));
+
+    // drained
+    wait_ring_cycles(LAG_RING_CYCLES);
+    expect_register(node, STATUS, 16'h0001, 16'h0001, $sformatf("%s after the device reads", round));
+    ring_read(node, PEAK, peak);
+    if (peak !== 16'(count))
+      miss($sformatf("%s: PEAK reads %0d after the device reads", round, peak));
+
+    // ring_rst_n alone
+    reset_point();
+    ring_rst_n = 1'b0;
+    #(length);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(20);
+    ring_read(node, PEAK, value);
+    if (value !== 16'(count))
+      miss($sformatf("%s: PEAK reads %0d after ring_rst_n alone for %0.1f ns, expected K", round, value, length / 1ns));
+    $display("%s: %0d BISnps, PEAK %0d before and %0d after ring_rst_n alone for %0.1f ns", round, snoop_count, peak, value,
+      length / 1ns);
+
+    // a write after the release still clears
+    write = ring_send(RING_WRITE, node, PEAK, '0);
+    wait_packet(write);
+    wait_ring_cycles(LAG_RING_CYCLES);
+    ring_read(node, PEAK, value);
+    if (value !== 16'h0000)
+      miss($sformatf("%s: PEAK reads %0d after a write that follows ring_rst_n, expected 0", round, value));
+  endtask
+
+  task automatic test_peak_ring_reset();
+    power_on();
+
+    // writes, device reads, slice, ring_rst_n length, page
+    peak_round(0, 3, 2, 40ns, 25'h0150000);
+    peak_round(1, 12, 5, 100ns, 25'h0150013);
+    peak_round(2, 5, 0, 55ns, 25'h0150026);
+    peak_round(3, 9, 7, 83ns, 25'h0150039);
+    peak_round(4, 7, 3, 67ns, 25'h015004C);
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
@@ -643,6 +780,7 @@ module dcoh_ring_reset_tb;
       "clk_reset": test_clk_reset();
       "ring_reset": test_ring_reset();
       "release_parity": test_release_parity();
+      "peak_ring_reset": test_peak_ring_reset();
       default: miss($sformatf("unknown test %s", test_name));
     endcase
 
