@@ -446,7 +446,8 @@ after two edges of its own clock.
   domain goes on working and holds the default register values from 8
   ``clk`` cycles after the fall of ``ring_rst_n`` until values written
   after the release reach it, so a ``quiesce`` set over the ring ends with
-  the reset. The data ports are not affected otherwise.
+  the reset. A slice's ``PEAK`` keeps its value, since the reset is no
+  write to it. The data ports are not affected otherwise.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

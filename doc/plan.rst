@@ -615,6 +615,12 @@ asserted and after it. The effects
 at the ports, and the minimum reset lengths, are in Interface
 specification, section Resets.
 
+A write to a slice's ``PEAK`` reaches ``clk`` as a change of a 2-bit count
+of writes, kept on the ring side. The destination of the crossing flags
+each cycle in which it takes a value sent by the source, and ``PEAK`` is
+cleared only on a change that comes with that flag. The count's return to 0
+while ``ring_rst_n`` alone is asserted is then not taken for a write.
+
 A reset of ``clk`` alone clears the filter, so the host link must be reset
 with ``rst_n``. BISnps owed at that moment are forgotten, and a BIRsp that
 arrives later with an unknown tag is dropped and counted.
