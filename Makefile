@@ -2,14 +2,16 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: ci cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails edge-budgets-bad-fails \
+.PHONY: ci ci-flow cell-classes ir-drop-sum-1ghz signoff signoff-slice signoff-top signoff-slice-1ghz signoff-top-1ghz function-slice function-top early-slice early-top early-slice-1ghz early-top-1ghz model lock xcheck-bad-fails scan-shift-bad-fails edge-budgets-bad-fails \
 	spare-cells spare-cells-bad-fails
 
 # Checks run on every landing, in three lanes side by side within 15 cores: the function
 # runs of both levels, and the flow through global placement with the checks on its results.
-CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early-slice early-slice-1ghz \
-	place-top check-floorplan-top early-top early-top-1ghz xcheck xcheck-bad-fails scan-shift scan-shift-bad-fails count-cells \
-	scan-shift-top scan-shift-top-bad-fails slvt-share slvt-share-bad-fails count-cells-bad-fails \
+# Once both levels are placed, the flow lane splits in three, since each engine-level scan
+# shift takes a single core for about 15 minutes.
+CI_PLACE_STEPS = place-slice check-placed-slice check-floorplan equiv-slice place-top check-floorplan-top
+CI_CHECK_STEPS = early-slice early-slice-1ghz early-top early-top-1ghz xcheck xcheck-bad-fails scan-shift \
+	scan-shift-bad-fails count-cells slvt-share slvt-share-bad-fails count-cells-bad-fails \
 	slice-utilization-bad-fails channel-widths-bad-fails hold-buffer-share-bad-fails ir-drop-sum-bad-fails \
 	flat-timing-bad-fails clock-figures-bad-fails eco-lef-bad-fails engine-lef-bad-fails edge-budgets-bad-fails \
 	spare-cells-bad-fails handoff-sdc handoff-sdc-bad-fails
@@ -17,8 +19,12 @@ CI_FLOW_STEPS = place-slice check-placed-slice check-floorplan equiv-slice early
 # CI places the top level from the placed slice's abstract, so that it needs no routed slice
 ci: export SLICE_VIEW_STAGE = 3_3_place_gp
 ci:
-	scripts/run_lanes.sh "JOBS=6 function-top" "JOBS=4 lock function-slice" \
-	  "LAYOUT_CORES=5 JOBS=5 $(CI_FLOW_STEPS)"
+	scripts/run_lanes.sh "JOBS=6 function-top" "JOBS=4 lock function-slice" "ci-flow"
+
+ci-flow:
+	status=0; scripts/run_steps.sh LAYOUT_CORES=5 JOBS=5 $(CI_PLACE_STEPS) || status=1; \
+	  LANE_LOGS=build/lanes/flow scripts/run_lanes.sh scan-shift-top scan-shift-top-bad-fails \
+	  "JOBS=3 $(CI_CHECK_STEPS)" || status=1; exit $$status
 
 # Every level from a clean checkout to GDS, built once at 1.000 ns; the sign-off command on
 # each level at both grades, in two lanes (each grade's slice before its top); then the

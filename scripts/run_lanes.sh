@@ -1,8 +1,8 @@
 #!/bin/bash
 # Runs each argument, a list of make targets with optional NAME=value settings, as a lane
 # of scripts/run_steps.sh beside the others. Each lane's log is printed when all have
-# ended, and the run fails if any lane failed.
-logs=build/lanes
+# ended, and the run fails if any lane failed. LANE_LOGS names the folder of the logs.
+logs=${LANE_LOGS:-build/lanes}
 mkdir -p "$logs"
 pids=()
 lane=0

@@ -131,8 +131,9 @@ every slice chain, the cell count, and the hand-off's constraint check.
 Each check that the project writes has a bad input on which it is seen to
 fail. The two function runs and the
 flow run side by side in three lanes within 15 cores
-(`scripts/run_lanes.sh`), and each lane's log is printed when all have
-ended.
+(`scripts/run_lanes.sh`). Once both levels are placed, the flow lane
+splits in three: the engine-level scan shift, its bad case, and the other
+checks. Each lane's log is printed when all have ended.
 
 Other targets: `make signoff` (every level to GDS, the four sign-off
 configurations in two lanes and the own checks on the routed layouts,
