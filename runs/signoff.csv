@@ -58,37 +58,37 @@ dcoh_slice,bench_host_to_memory_cycles,12
 dcoh_slice,bench_requests_per_cycle,2
 dcoh_slice,bench_slice_lookup_cycles,32
 dcoh_slice,bench_tracker_peak,7
-dcoh_slice,cell_area_um2,7468.33
+dcoh_slice,cell_area_um2,7446.3
 dcoh_slice,core_area_um2,25290.5
 dcoh_slice,die_area_um2,25814.1
-dcoh_slice,excepted_endpoints,2410
+dcoh_slice,excepted_endpoints,2424
 dcoh_slice,exceptions,10
-dcoh_slice,hold_slack_ns,0.005145
+dcoh_slice,hold_slack_ns,0.004848
 dcoh_slice,max_delays_ns,11.176
 dcoh_slice,period_ns,1.176
-dcoh_slice,power_mw,31.7786
-dcoh_slice,setup_slack_ns,0.15653
-dcoh_slice,synth_cells,34102
-dcoh_slice,timed_endpoints,60725
-dcoh_slice,wire_length_um,350313
+dcoh_slice,power_mw,31.5606
+dcoh_slice,setup_slack_ns,0.153601
+dcoh_slice,synth_cells,34707
+dcoh_slice,timed_endpoints,60622
+dcoh_slice,wire_length_um,360975
 dcoh_slice_1ghz,bench_back_invalidates_per_cycle,1
 dcoh_slice_1ghz,bench_host_to_memory_cycles,12
 dcoh_slice_1ghz,bench_requests_per_cycle,2
 dcoh_slice_1ghz,bench_slice_lookup_cycles,32
 dcoh_slice_1ghz,bench_tracker_peak,7
-dcoh_slice_1ghz,cell_area_um2,7468.33
+dcoh_slice_1ghz,cell_area_um2,7446.3
 dcoh_slice_1ghz,core_area_um2,25290.5
 dcoh_slice_1ghz,die_area_um2,25814.1
-dcoh_slice_1ghz,excepted_endpoints,2410
+dcoh_slice_1ghz,excepted_endpoints,2424
 dcoh_slice_1ghz,exceptions,10
-dcoh_slice_1ghz,hold_slack_ns,0.005145
+dcoh_slice_1ghz,hold_slack_ns,0.004848
 dcoh_slice_1ghz,max_delays_ns,11
 dcoh_slice_1ghz,period_ns,1
-dcoh_slice_1ghz,power_mw,37.1694
-dcoh_slice_1ghz,setup_slack_ns,0.048925
-dcoh_slice_1ghz,synth_cells,34102
-dcoh_slice_1ghz,timed_endpoints,60725
-dcoh_slice_1ghz,wire_length_um,350313
+dcoh_slice_1ghz,power_mw,36.9165
+dcoh_slice_1ghz,setup_slack_ns,0.054286
+dcoh_slice_1ghz,synth_cells,34707
+dcoh_slice_1ghz,timed_endpoints,60622
+dcoh_slice_1ghz,wire_length_um,360975
 dcoh_slice_eco,bench_back_invalidates_per_cycle,1
 dcoh_slice_eco,bench_host_to_memory_cycles,12
 dcoh_slice_eco,bench_requests_per_cycle,2
