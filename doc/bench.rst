@@ -220,18 +220,15 @@ mutants, but not at a release.
      - sweep done reads 0 in every answer taken before the ports are
        ready. A node takes a value every second cycle at most, so the two
        phases sample every cycle after the release
-
-The run ``+test=peak_ring_reset`` checks that a reset of ``ring_clk`` alone
-leaves a slice's ``PEAK`` as it was. It is made of five rounds after one
-power-up, each on a slice of its own (slices 2, 5, 0, 7 and 3). A round
-writes the slice's ``PEAK`` w times on an empty tracker (w is 0 to 4), reads
-it as 0, and then sends a host ``RdShared`` of one line of the slice
-followed by K device reads of that line (K is 3, 12, 5, 9 and 7). The host
-answers the BISnp 100 cycles after it, and once the tracker is empty
-``PEAK`` must read K. ``ring_rst_n`` is then asserted alone for 40 to 100 ns,
-and ``PEAK`` read 20 ``ring_clk`` cycles after the release must still be
-K in every round, because the reset neither resets ``clk`` nor writes the
-register. A write that follows must then clear it to 0 again.
+   * - ``+test=peak_ring_reset``
+     - five rounds after one power-up, each on a slice of its own (slices
+       2, 5, 0, 7 and 3): ``PEAK`` written w times on an empty tracker (w
+       from 0 to 4), a host ``RdShared`` of one line and then K device
+       reads of it (K is 3, 12, 5, 9 and 7) with the BIRsp sent 100
+       cycles after the BISnp, then ``ring_rst_n`` alone for 40 to 100 ns
+     - ``PEAK`` reads 0 after the writes and K once the tracker is empty,
+       still K 20 ``ring_clk`` cycles after the release, and 0 after one
+       more write
 
 Coverage
 --------
