@@ -9,16 +9,19 @@ set port_margin [dict create setup $::env(PORT_SETUP_MARGIN) hold $::env(PORT_HO
 source $::env(LEVEL_SDC)
 
 # The slice signs off against an outside budget for each interface, and its own slack at
-# a pin is what the spine may not take. A path from a slice output gets that much less
-# time, and 10 ps more for the sign-off's extraction.
+# a pin is what the spine may not take. A path to a slice input or from a slice output gets
+# that much less time, and 10 ps more for the sign-off's extraction.
 set edges [open $::env(SLICE_EDGES)]
 foreach line [split [read $edges] "\n"] {
   if {[llength $line] != 4} continue
   lassign $line owner direction pin slack
-  if {$direction ne "output" || $slack eq "none" || $slack <= 0} continue
+  if {$slack eq "none" || $slack <= 0} continue
   set pins [get_pins -quiet u_slice*/$pin]
-  if {[llength $pins]} {
+  if {![llength $pins]} continue
+  if {$direction eq "output"} {
     set_max_delay [expr {$clk_period - $slack - 10}] -through $pins
+  } else {
+    set_max_delay [expr {$clk_period - $slack - 10}] -to $pins
   }
 }
 close $edges
