@@ -4,37 +4,37 @@ dcoh,bench_host_to_memory_cycles,12
 dcoh,bench_requests_per_cycle,2
 dcoh,bench_slice_lookup_cycles,32
 dcoh,bench_tracker_peak,7
-dcoh,cell_area_um2,4829.87
+dcoh,cell_area_um2,4928.97
 dcoh,core_area_um2,251478
 dcoh,die_area_um2,253764
 dcoh,excepted_endpoints,3044
 dcoh,exceptions,16
-dcoh,hold_slack_ns,0.005219
+dcoh,hold_slack_ns,0.005034
 dcoh,max_delays_ns,33.528
 dcoh,period_ns,1.176
-dcoh,power_mw,259.981
-dcoh,setup_slack_ns,0.143954
+dcoh,power_mw,260.246
+dcoh,setup_slack_ns,0.129371
 dcoh,synth_cells,20112
 dcoh,timed_endpoints,42534
-dcoh,wire_length_um,737569
+dcoh,wire_length_um,737354
 dcoh_1ghz,bench_back_invalidates_per_cycle,1
 dcoh_1ghz,bench_host_to_memory_cycles,12
 dcoh_1ghz,bench_requests_per_cycle,2
 dcoh_1ghz,bench_slice_lookup_cycles,32
 dcoh_1ghz,bench_tracker_peak,7
-dcoh_1ghz,cell_area_um2,4829.87
+dcoh_1ghz,cell_area_um2,4928.97
 dcoh_1ghz,core_area_um2,251478
 dcoh_1ghz,die_area_um2,253764
 dcoh_1ghz,excepted_endpoints,3044
 dcoh_1ghz,exceptions,16
-dcoh_1ghz,hold_slack_ns,0.005219
+dcoh_1ghz,hold_slack_ns,0.005034
 dcoh_1ghz,max_delays_ns,33
 dcoh_1ghz,period_ns,1
-dcoh_1ghz,power_mw,303.956
-dcoh_1ghz,setup_slack_ns,0.021242
+dcoh_1ghz,power_mw,304.25
+dcoh_1ghz,setup_slack_ns,0.025474
 dcoh_1ghz,synth_cells,20112
 dcoh_1ghz,timed_endpoints,42534
-dcoh_1ghz,wire_length_um,737569
+dcoh_1ghz,wire_length_um,737354
 dcoh_eco,bench_back_invalidates_per_cycle,1
 dcoh_eco,bench_host_to_memory_cycles,12
 dcoh_eco,bench_requests_per_cycle,2
