@@ -255,7 +255,7 @@ The runs together reach every line and branch of the RTL but two.
 Mutants
 -------
 
-Each mutant is named by its number in the draw. Seven mutants that earlier
+Each mutant is named by its number in the draw. Eight mutants that earlier
 runs missed are caught by the runs named below. Four of them act on one
 queue entry, flip id or flip request slot, so each test first fills the
 entries below that one.
@@ -296,6 +296,11 @@ entries below that one.
        ``ring_clk`` cycle after the release of ``rst_n`` the ring side
        takes the value held from before the reset, and slice 0
        ``STATUS`` reads sweep done before the ports are ready.
+   * - slice 23 (all), the ring-side acknowledge synchronizer of the
+       ``PEAK`` clear crossing not reset
+     - ``+test=peak_ring_reset`` of the ring reset bench. In the round
+       with one earlier write, ``PEAK`` reads 0 after the reset of
+       ``ring_clk`` alone.
    * - slice 105 (control), flip operations always ahead of replays in S1
      - ``+test=review``, through the run's own check that the 17th line
        evicts a line of a page that stays in host bias. With the line
@@ -312,10 +317,6 @@ for the slice's draw and for the engine's.
 
    * - mutant
      - why no test catches it
-   * - slice 23 (all), the ring-side acknowledge synchronizer of the
-       ``PEAK`` clear crossing not reset
-     - the crossing ignores the acknowledge until its link is up again,
-       which takes longer than the synchronizer needs to settle
    * - slice 14 (all), the correction of one filter entry applied to a
        double error
      - a double error is fatal, so the miscorrected entry never reaches an
@@ -325,7 +326,7 @@ for the slice's draw and for the engine's.
      - the port gate opens one edge early, but everything behind it is
        cleared by the synchronous reset for the whole reset and the two
        edges after it, so the ports still show only zeros
-   * - engine 28 (all), the inverter input of a reset bypass stuck at 0
+   * - engine 29 (all), the inverter input of a reset bypass stuck at 0
      - the reset becomes ``synced | (scan_mode & async)``. It differs from
        the original only while ``scan_mode`` is 1, the synchronized reset
        is 1 and the port reset is 0, and the synchronizer's flops are
