@@ -1513,14 +1513,17 @@ its 670. The flat run still had 107 ps there, but a slice that used its
 own slack at that pin would have missed. The view step therefore also
 writes the routed slice's own setup slack at each data pin at 1.000 ns
 (``dcoh_slice_edges.txt``, from ``flow/edge_slacks.tcl``), and the top
-level's tree hook gives every path from a slice output that much less
-time, and 10 ps more for the sign-off's extraction, with a
-``set_max_delay -through`` on the pin in all eight slices. The flow's
-repair then keeps the flat slack at each such pin above the slice's own,
-which is the check's condition. These exceptions are the flow's alone:
-the sign-off's constraints are the mode files, which hold none of them.
-On release 2.2's layouts every interface's spine part is at least
-50.5 ps inside its budget.
+level's tree hook gives every path from a slice output and every path
+into a slice input that much less time, and 10 ps more for the sign-off's
+extraction, with a ``set_max_delay`` through the output pin or to the
+input pin in all eight slices. The flow's repair then keeps the flat slack
+at each such pin above the slice's own, which is the check's condition.
+These exceptions are the flow's alone: the sign-off's constraints are the
+mode files, which hold none of them. The paths into slice inputs were
+held from release 2.4 on, after its first top-level layout took 499.1 ps
+of the 490 ps budget of ``flip_req_ready`` (run record Release 2.4).
+On release 2.4's layouts every interface's spine part is at least
+117.7 ps inside its budget.
 Functional ECO
 --------------
 
@@ -1815,7 +1818,7 @@ The margin stays 8 ps, since the sign-off read the slice's hold about 2 ps
 below the flow's on these layouts and the flat run reads the slice's paths
 as the slice does. Power recovery at global route stops in the stock flow
 with two corners loaded (``report_power`` wants one scene), and run in the
-tree hook it kept no move. Release 2.3's slice is at 54.91%, with 55
+tree hook it kept no move. Release 2.4's slice is at 54.82%, with 53
 islands, short of the 54% aimed at: the rest of the area is registers and
 synthesized logic (87%), which only a new synthesis of the RTL can change,
 and the clock tree, whose gate copies set the tree's skew and insertion.
