@@ -510,6 +510,57 @@ project's checks judge the views and the test of the finding.
 Results on the routed levels
 ----------------------------
 
+Release 2.4's own checks ran on the layouts of release 2.4, which a clean
+clone of commit 8e674b7 builds to the same DEFs (run record Release 2.4,
+with release 2.3's figures beside them). Every check passed at both
+periods.
+
+.. list-table:: Own checks on release 2.4's routed levels
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - pass at both corners in both modes at 1.176 ns, worst setup
+       +136.8 ps, hold +4.8 ps, slice edges +28.2 ps and ring segments
+       +95.5 ps at the fast corner, and the reset's path to the data ports
+       at most 848.2 ps
+   * - ``make flat-timing-1ghz``
+     - pass at both corners, worst setup +21.7 ps (device ingress), hold
+       +4.8 ps
+   * - ``make clock-figures``
+     - pass, insertion delay 563.6 ps, skew 53.6 ps and tap spread 8.8 ps
+       at the slow corner, 407.9, 40.7 and 7.5 ps at the fast one
+   * - ``make edge-budgets``
+     - pass, every interface's spine part at least 117.7 ps inside its
+       budget (``bisnp_valid``), both runs positive
+   * - ``make spare-cells``
+     - pass, slice 53 islands and 742 spares (1.79%), farthest cell
+       19.25 um from a spare of its kind; spine 51 islands and 714 spares
+       (2.39%), farthest 42.03 um
+   * - ``make slice-utilization``
+     - pass, 54.82%
+   * - ``make channel-widths``
+     - pass, 11.880 um
+   * - ``make hold-buffer-share``
+     - pass, slice 1.60%, top 2.21%
+   * - ``make slvt-share``
+     - pass, engine 8.9%
+   * - ``make count-cells``
+     - pass, 369,067 cells and 40 macros
+   * - ``make scan-shift-top`` on the routed netlists
+     - pass, nine chains, the spare flops left out
+   * - ``make ir-drop-sum``, ``make ir-drop-sum-1ghz``
+     - pass, at 850 MHz power VDD 0.862% and VSS 0.898%, at 1 GHz power
+       VDD 1.005% and VSS 1.047%
+   * - ``make xcheck``
+     - pass
+   * - ``make engine-lef-check``
+     - pass, 698 pins and 824 pin shapes equal to release 1.2's
+   * - ``make check-views`` (``make handoff``)
+     - pass, 46 checks (26 on the views, 20 on the constraints of the
+       four sign-off configurations), and the bad case fails as expected
+
 Release 2.3's own checks ran on the layouts that make built from a clean
 clone of commit 8d3117b (run record Release 2.3, with release 2.2's figures
 beside them). Every check passed at both periods.

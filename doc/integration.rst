@@ -11,7 +11,7 @@ once and placed eight times about the spine, and its own views are handed
 over beside the engine's for integration work that looks into the macro.
 
 The engine is sold at two speed grades from the same views: 850 MHz and
-1 GHz. The sign-off state of release 2.3 is given in the README and in
+1 GHz. The sign-off state of release 2.4 is given in the README and in
 section Status.
 
 Hand-off views
@@ -547,8 +547,8 @@ Spare cells
 -----------
 
 Both levels carry spare-cell islands for metal-only ECOs (Physical design,
-section Spare cells): 55 islands in the slice, so 440 in the engine's
-eight slices, and 60 in the spine, 500 in all. Each island holds two
+section Spare cells): 53 islands in the slice, so 424 in the engine's
+eight slices, and 51 in the spine, 475 in all. Each island holds two
 inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an AOI21, an
 OAI21, an AOI22, an XOR2 and a scan flop, with every input on the island's
 own tie-low cell and every output open. Their instance names begin with
@@ -562,12 +562,11 @@ views step as for any release.
 Status
 ------
 
-Release 2.3 lays both levels out again from RTL whose held-data crossings
-take their reset value while the other side is in reset, so that ring reads
-of the ``clk`` domain's registers return their reset values during a reset
-of ``clk`` alone (Interface specification, section Resets). Both levels
-keep spare-cell islands (section Spare cells), and every port input meets
-its budget with 10 ps or more at 1 GHz. The engine's LEF equals release
+Release 2.4 lays both levels out again from RTL in which a slice's ``PEAK``
+keeps its value through a reset of ``ring_clk`` alone (Interface
+specification, section Resets). Both levels keep spare-cell islands
+(section Spare cells), and every port input meets its budget with 10 ps or
+more at 1 GHz. The engine's LEF equals release
 1.2's (size, pins in order, directions and shapes, ``make
 engine-lef-check``), so either grade takes the place of any earlier release
 with no change at the chip's level. Every other view is new, and the views
@@ -586,6 +585,7 @@ the spine's measured part where longer (Physical design, section Slice
 budgets), so a slice built again to its hand-off constraints keeps the
 engine's timing.
 
-Releases 2.2 (commit 2318ae7), 2.1 (commit 3fe8fbf), 2.0 (commit 457865f),
-1.2 (commit 5afd593), 1.1 (commit afa8390) and 1.0 (commit e32684a) stay
-buildable from their commits, with their records in ``runs/``.
+Releases 2.3 (commit 08cbb87), 2.2 (commit 2318ae7), 2.1 (commit
+3fe8fbf), 2.0 (commit 457865f), 1.2 (commit 5afd593), 1.1 (commit afa8390)
+and 1.0 (commit e32684a) stay buildable from their commits, with their
+records in ``runs/``.

@@ -412,7 +412,43 @@ decided something are beside this file.
      - sign-off ``drc`` passed
      - 54.91% of 25,290.5 um2
      - Release 2.3
+   * - release 2.4 first layout (``PEAK`` mend), built at 8 threads from
+       the RTL of ff40041, release runs of the four configurations and the
+       own checks
+     - both
+     - GDS, SIGNOFF PASS in all four release runs with ``lock``; own check
+       ``edge-budgets`` failed (``flip_req_ready``, spine's part 499.1 ps
+       of a 490 ps budget), every other own check passed
+     - slice +153.6 / +54.3, top +144.0 / +21.2, flat +151.1 / +17.9
+     - 0
+     - slice +4.8, top +5.2, flat +4.8
+     - not read
+     - sign-off ``drc`` passed
+     - 54.82% of 25,290.5 um2
+     - Release 2.4
+   * - release 2.4, top level laid out again with paths into slice inputs
+       held within the slice budgets (8e674b7), same slices; release runs
+       of both top-level configurations and the own checks
+     - ``dcoh``
+     - GDS, SIGNOFF PASS in all four release runs with ``lock`` (slices
+       from the row above), every own check
+     - slice +153.6 / +54.3, top +129.4 / +25.5, flat +136.8 / +21.7
+     - 0
+     - slice +4.8, top +5.0, flat +4.8
+     - not read
+     - sign-off ``drc`` passed
+     - 54.82% of 25,290.5 um2
+     - Release 2.4
 
+The CI of commit 91c2952 (release 2.4's RTL, test and split flow lane) ran
+from a clean clone with an empty ``build/`` and an empty ``HOME`` in 20.4
+minutes: 35 steps passed and none failed. The top level's second layout,
+its sign-off checks and its records ran on the machine at the same time.
+The flow lane took 1,226 s, in which the engine-level scan shift and its
+bad case ran side by side in 1,087 and 1,051 s; the function lanes took
+1,002 s (top) and 777 s (slice). In the slice's mutant draw the extra
+benches caught 10, 23 (``+test=peak_ring_reset``), 24 and 107, and only 14
+survived; the engine's draw left 0, 29, 104 and 106.
 The CI of commit 89bc27f (release 2.3's record and documents) ran from a
 clean clone with an empty ``build/`` and an empty ``HOME`` in 44.3 minutes:
 35 steps passed and none failed. The flow lane was the longest, with the
