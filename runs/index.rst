@@ -440,6 +440,13 @@ decided something are beside this file.
      - 54.82% of 25,290.5 um2
      - Release 2.4
 
+The CI of commit 5acb258 (release 2.4's record and documents) ran from a
+clean clone with an empty ``build/`` and an empty ``HOME`` in 19.1 minutes,
+with no other run on the machine: 35 steps passed and none failed. The
+flow lane took 1,144 s, in which the engine-level scan shift and its bad
+case ran side by side in 990 and 997 s; the function lanes took 871 s
+(top) and 701 s (slice). The mutant draws left the same survivors as the
+run below (slice 14; engine 0, 29, 104 and 106).
 The CI of commit 91c2952 (release 2.4's RTL, test and split flow lane) ran
 from a clean clone with an empty ``build/`` and an empty ``HOME`` in 20.4
 minutes: 35 steps passed and none failed. The top level's second layout,

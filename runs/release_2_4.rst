@@ -77,7 +77,9 @@ flow lane now places both levels and checks the placement, then splits in
 three lanes: the scan shift, its bad case, and the other checks (commit
 098a564). The steps themselves are unchanged. A CI run of commit 91c2952
 from a clean clone then took 20.4 minutes, with the top level's second
-layout and its sign-off checks on the machine at the same time (Runs).
+layout and its sign-off checks on the machine at the same time, and one
+of commit 5acb258 took 19.1 minutes on an idle machine, with the scan
+shift and its bad case at 990 and 997 s side by side (Runs).
 
 First top-level layout: one slice budget exceeded
 -------------------------------------------------
@@ -280,5 +282,3 @@ Not met, and not checked
 - ``make signoff`` was not run as one command: its build, its lanes and
   its own checks were run step by step on the same layouts, as listed
   above.
-- The CI time of 20.4 minutes was taken with other runs on the machine;
-  no CI run of the final commit on an idle machine was made here.
